@@ -303,8 +303,10 @@ Write-back
 The write-back unit gathers encoded texels into 256-bit beats, one strip row
 at a time, and writes the row segment of strip s of row j at
 ``base + j * pitch + 256 s * bytes`` in bursts of at most 16 beats that
-never cross a 4 KiB boundary. It issues AW once the burst's beats are in its
-W buffer. The partial last beat of a row carries byte strobes. Each burst
+never cross a 4 KiB boundary. It issues AW at the start of each burst, and
+the W beats follow as they are assembled, through an output register and a
+two-entry skid buffer loaded by WREADY. The partial last beat of a row
+carries byte strobes. Each burst
 carries a tag into a FIFO: whether it is the last burst of a strip row, and
 whether it is the last burst of a level. The write responses return in
 order, so the tag at the head of the FIFO names the response that arrives.
