@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below came
+with a failing case, was checked against the plan and the kit, and changed
+the plan. A second reading of the plan added DR13 and DR14. The last column
+names the test or run that covers the case and its outcome so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - ``rst_n`` alone while an AW burst is half sent and reads are
+       outstanding leaves the interconnect waiting for W beats, and the next
+       job receives the old job's responses.
+     - high
+     - ``rst_n`` is the AXI port's reset and is asserted with the
+       interconnect's reset of the port. An error stop drains the port.
+     - bench: core reset in mid-traffic with the memory reset alongside,
+       then a full job; SLVERR in mid-burst with the drain checked at the pins
+   * - DR2
+     - STATUS taken from a synchronized core busy misses a 1x1 job, reads a
+       reset job as a success, and reads idle for several cycles after START.
+     - high
+     - A pending bit in the ``hclk`` domain, cleared by a four-phase
+       completion that carries the error code and is sent for every job.
+     - bench: STATUS and a second START in each of the first six ``hclk``
+       cycles after START; 1x1 and rejected jobs raise ``irq``; ERROR 6
+   * - DR3
+     - ``hresetn`` just after START clears the descriptor before the core
+       copies it, and the job runs with size 0.
+     - high
+     - START copies the descriptor into a launch register with no reset.
+       Descriptor writes while busy get ERROR. The core checks the descriptor.
+     - bench: ``hresetn`` in each ``hclk`` cycle of the start handshake,
+       output bit-exact; descriptor write after START gets ERROR
+   * - DR4
+     - ``ahb_hreadyout`` low in reset, and a synchronizer on ``hresetn``
+       drops the first AHB write after reset.
+     - high
+     - HREADYOUT is high in reset, and ``hresetn`` is the synchronous reset
+       of the ``hclk`` domain.
+     - bench: AHB write and read in the first cycle after ``hresetn`` rises
+   * - DR5
+     - A synchronous reset lets an AXI handshake complete in the cycle in
+       which ``rst_n`` falls, and gated registers are never reset.
+     - high
+     - The reset synchronizer's output gates every AXI VALID and READY.
+       Clock gates are open in reset. Resets last at least three edges.
+     - bench: ``rst_n`` at a random phase in mid-traffic; gate simulation
+       from random starts; four-state reset simulation
+   * - DR6
+     - The first tail-sourced pass reads the tail while AXI beats of the
+       previous pass are still arriving, and fetch interleaves them.
+     - high
+     - Fetch switches to the tail only after every AXI beat of the previous
+       pass has returned.
+     - bench: 64x64 to 16x16 with a read latency of 200 cycles at the switch;
+       Murphi model of the tail overwrite
+   * - DR7
+     - A wide short chain with long write latency has writes of two levels
+       outstanding, and one count array compared against the newer level
+       deadlocks.
+     - high
+     - The scoreboard follows the oldest level with writes outstanding and
+       never holds a read of a complete level.
+     - Murphi model of the scoreboard; bench: 256x16 with write latency 150
+   * - DR8
+     - A misaligned destination base puts rows part-way into a beat, and
+       whole-word tail writes destroy neighbouring rows.
+     - high
+     - Every base and pitch is a multiple of 32 bytes, checked by the core.
+     - bench: misaligned base rejected; every format through the tail to 1x1
+   * - DR9
+     - A three-tap FP16 filter channel is about 2,200 cells, so two lanes
+       synthesize to about 64,000 cells, not 40,000.
+     - high
+     - One channel is synthesized first, and LANES is set from the first
+       full synthesis.
+     - run: filter channel synthesis; first full synthesis
+   * - DR10
+     - 880 SRAM inputs need 50 ps of hold at every corner, which costs 2,600
+       to 4,400 buffers without the removed hold cells.
+     - medium
+     - The SRAM clock pins are clocked about 40 ps early, and the remaining
+       hold buffers are counted.
+     - run: clock tree record (not yet run)
+   * - DR11
+     - A 12 um column for ``hfilter`` would sit at about 170% local density.
+     - medium
+     - No column. ``hfilter`` is placed above the east part of the line
+       buffer, and region widths follow from cell area.
+     - run: first placement density and layout picture
+   * - DR12
+     - A registered WREADY sends an accepted beat twice, and dropping VALID
+       early breaks AXI.
+     - high
+     - Each AR, AW and W channel has an output register and a two-entry skid
+       buffer loaded by its READY.
+     - bench: random READY on AR, AW and W with protocol assertions
+   * - DR13
+     - ``rst_n`` falls after START but before the core acknowledges. The
+       job completes as aborted, yet its request stays high through the reset
+       and the released core runs it.
+     - high
+     - While the core is in reset as seen from ``hclk``, the launch request is
+       held low and BUSY reads 1. The minimum ``rst_n`` length covers the
+       withdrawal of the request.
+     - bench: ``rst_n`` right after START and a START just after release; no
+       AW after release for the aborted job
+   * - DR14
+     - A job ends while ``hresetn`` alone is asserted. Its completion waits
+       in the handshake and, after release, completes the next job early.
+     - high
+     - Core busy stays high until the completion is acknowledged, the
+       handshake is not cleared by ``hresetn``, and ``irq`` rises only after
+       the synchronized busy has fallen.
+     - bench: job ending during ``hresetn``, then a START in the first cycle
