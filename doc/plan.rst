@@ -190,6 +190,17 @@ Each filtered texel is encoded to the destination format.
   exponent 31 gives infinity (0x7C0 or 0x3E0).
 * RGBA16F is written as filtered.
 
+Special values
+~~~~~~~~~~~~~~
+
+R11G11B10F codes with exponent 31 are the one exception to finite unpacked
+values outside RGBA16F. The shift turns them into infinity (mantissa 0) or a
+NaN, and the filter then applies the rules of RGBA16F to them.
+
+A filter result whose magnitude rounds to zero is +0, even when the exact
+sum is negative. For example, a sum of -2^-25 is a tie that rounds to zero
+and gives 0x0000, not 0x8000.
+
 Data flow and units
 -------------------
 
