@@ -248,7 +248,8 @@ interrupt handler, because DONE is set only after BUSY has fallen.
    * - 6
      - the core was reset during the job
 
-Several faults are reported by the lowest code. A rejected job (codes 1 to
+Several faults are reported by the lowest code. With FORMAT above 4 the
+row length is undefined, so the pitch is not compared with it. A rejected job (codes 1 to
 3) writes nothing. After codes 4 and 5 the contents of the destination are
 undefined. The engine does not check that the source and the destination
 overlap, nor that the chain stays below 2^40.

@@ -25,7 +25,10 @@ W and H are those of level N. The job makes one pass per level written, and
 it ends after the pass that writes the 1x1 level. A 1x1 texture has no pass.
 
 The source is read in vertical strips 512 texels wide. Every strip is read
-from its top row to its bottom row before the next strip starts. Within a
+from its top row to its bottom row before the next strip starts. A pass has
+one strip for every 256 texels of its output width, ``ceil(max(1, W >> 1) /
+256)`` strips, so a width of ``512k + 1`` has no strip for its last texel
+alone (the strip before it reads that texel as its extra one). Within a
 pass the engine reads rows of the source, filters each row horizontally into
 a half-width row, keeps the half-width rows in line buffers, filters three
 or two of them vertically, encodes the result and writes it back. Passes
@@ -110,7 +113,8 @@ Each source texel becomes four FP16 channels (R, G, B, A).
   5), and A is 1.0 (0x3C00).
 * RGBA16F is taken as it is.
 
-All unpacked values are finite and non-negative except those of RGBA16F.
+All unpacked values are finite and non-negative except those of RGBA16F
+and the R11G11B10F codes with exponent 31 (see Special values).
 
 Filter taps and weights
 ~~~~~~~~~~~~~~~~~~~~~~~
