@@ -1,50 +1,12 @@
 #!/usr/bin/env python3
 # sRGB table generator
 
-import struct
 import sys
 from pathlib import Path
 
+from mipgen_model import srgb_decode_table, srgb_encode, srgb_thresholds
+
 OUTPUT = Path(__file__).resolve().parent.parent / "rtl" / "srgb_tables_pkg.sv"
-
-
-def half_bits(value):
-    return struct.unpack("<H", struct.pack("<e", value))[0]
-
-
-def half_value(bits):
-    return struct.unpack("<e", struct.pack("<H", bits))[0]
-
-
-def srgb_to_linear(value):
-    if value <= 0.04045:
-        return value / 12.92
-    return ((value + 0.055) / 1.055) ** 2.4
-
-
-def linear_to_srgb(value):
-    if value <= 0.0031308:
-        return 12.92 * value
-    return 1.055 * value ** (1 / 2.4) - 0.055
-
-
-def srgb_decode_table():
-    return [half_bits(srgb_to_linear(code / 255)) for code in range(256)]
-
-
-def srgb_thresholds():
-    thresholds = [None]
-    bits = 0
-    for k in range(1, 256):
-        target = (k - 0.5) / 255
-        while linear_to_srgb(half_value(bits)) < target:
-            bits += 1
-        thresholds.append(bits)
-    return thresholds
-
-
-def encode(bits, thresholds):
-    return sum(1 for k in range(1, 256) if bits >= thresholds[k])
 
 
 def check(decode, thresholds):
@@ -53,9 +15,9 @@ def check(decode, thresholds):
         if thresholds[k] <= thresholds[k - 1]:
             sys.exit(f"thresholds not increasing at {k}")
     for code in range(256):
-        if decode[code] >= 0x3C01:
+        if decode[code] > 0x3C00:
             sys.exit(f"decode entry {code} above 1.0")
-        if encode(decode[code], thresholds) != code:
+        if srgb_encode(decode[code]) != code:
             sys.exit(f"code {code} does not encode back to itself")
 
 
