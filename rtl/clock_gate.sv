@@ -5,4 +5,12 @@ module clock_gate (
   input  logic test_enable,
   output logic gated_clk
 );
+
+  ICGx1_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
 endmodule

@@ -6,4 +6,12 @@ module synchronizer #(
   input  logic [WIDTH-1:0] d,
   output logic [WIDTH-1:0] q
 );
+
+  logic [WIDTH-1:0] meta;
+
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q <= meta;
+  end
+
 endmodule
