@@ -392,53 +392,46 @@ module line_buffer
     end
   end
 
-  // Queue the rows for the vertical filter
-  logic [DEPTH-1:0]                             queue_valid;
-  logic [DEPTH-1:0][2:0][LANES-1:0][63:0]       queue_data;
-  logic [DEPTH-1:0][LANES-1:0]                  queue_mask;
-  logic [DEPTH-1:0]                             queue_last;
-  logic [DEPTH-1:0]                             shifted_valid;
-  logic [DEPTH-1:0]                             load_new;
-
-  always_comb begin
-    for (int index = 0; index < DEPTH; index++) begin
-      if (pop)
-        shifted_valid[index] = (index + 1 < DEPTH) ? queue_valid[(index + 1) % DEPTH] : 1'b0;
-      else
-        shifted_valid[index] = queue_valid[index];
-    end
-    for (int index = 0; index < DEPTH; index++) begin
-      load_new[index] = valid_q2 & ~shifted_valid[index] & ((index == 0) | shifted_valid[(index + DEPTH - 1) % DEPTH]);
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (flush | job_start)
-      queue_valid <= '0;
-    else
-      queue_valid <= shifted_valid | load_new;
-  end
+  // Queue the rows for the vertical filter. The entries load from the
+  // capture stage alone and the output is picked by a read pointer, so that
+  // rows_ready steers only the pointers and not the wide entries.
+  logic [DEPTH-1:0][2:0][LANES-1:0][63:0] queue_data;
+  logic [DEPTH-1:0][LANES-1:0]            queue_mask;
+  logic [DEPTH-1:0]                       queue_last;
+  logic [1:0]                             queue_write;
+  logic [1:0]                             queue_read;
+  logic [1:0]                             queue_count;
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_queue
     always_ff @(posedge gated_clk) begin
-      if (load_new[index]) begin
+      if (valid_q2 && queue_write == 2'(index)) begin
         queue_data[index] <= ordered;
         queue_mask[index] <= mask_q2;
         queue_last[index] <= last_q2;
-      end else if (pop && index + 1 < DEPTH) begin
-        queue_data[index] <= queue_data[(index + 1) % DEPTH];
-        queue_mask[index] <= queue_mask[(index + 1) % DEPTH];
-        queue_last[index] <= queue_last[(index + 1) % DEPTH];
       end
     end
   end
 
-  assign rows_valid = queue_valid[0];
-  assign rows_data = queue_data[0];
-  assign rows_mask = queue_mask[0];
-  assign rows_last = queue_last[0];
+  always_ff @(posedge gated_clk) begin
+    if (flush | job_start) begin
+      queue_write <= 2'd0;
+      queue_read <= 2'd0;
+      queue_count <= 2'd0;
+    end else begin
+      if (valid_q2)
+        queue_write <= (queue_write == 2'(DEPTH - 1)) ? 2'd0 : queue_write + 2'd1;
+      if (pop)
+        queue_read <= (queue_read == 2'(DEPTH - 1)) ? 2'd0 : queue_read + 2'd1;
+      queue_count <= queue_count + 2'(valid_q2) - 2'(pop);
+    end
+  end
 
-  assign busy = word_valid | (|slot_full) | (write_position != 8'd0) | valid_q1 | valid_q2 | (|queue_valid);
+  assign rows_valid = (queue_count != 2'd0);
+  assign rows_data = queue_data[queue_read];
+  assign rows_mask = queue_mask[queue_read];
+  assign rows_last = queue_last[queue_read];
+
+  assign busy = word_valid | (|slot_full) | (write_position != 8'd0) | valid_q1 | valid_q2 | (queue_count != 2'd0);
   assign idle = ~active & ~busy;
 
 endmodule
