@@ -122,21 +122,41 @@ module vfilter
     end
   end
 
+  // Step the weights in the clock after each row, from flops alone, so that
+  // the weight update stays off the path of the stall enable. This costs one
+  // clock a row, which the line buffer queue absorbs.
+  logic row_done;
+  logic done_strip;
+  logic done_pass;
+
+  always_ff @(posedge gated_clk) begin
+    if (flush) begin
+      row_done <= 1'b0;
+    end else begin
+      row_done <= row_end & ~(last_row & last_strip & (next_width == 15'd1) & (next_height == 15'd1));
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (row_end) begin
+      done_strip <= last_row & ~last_strip;
+      done_pass <= last_row & last_strip;
+    end
+  end
+
   // Set up the weights for each pass, restart them for each strip
   logic        weights_pending;
   logic        weights_ready;
   logic        weights_setup;
   logic        weights_load;
   logic        weights_advance;
-  logic        next_pass;
   logic [14:0] weight0;
   logic [14:0] weight1;
   logic [14:0] weight2;
 
-  assign next_pass = row_end & last_row & last_strip & ((next_width != 15'd1) | (next_height != 15'd1));
-  assign weights_setup = job_start | next_pass;
-  assign weights_load = (weights_pending & weights_ready) | (row_end & last_row & ~last_strip);
-  assign weights_advance = row_end & ~last_row;
+  assign weights_setup = job_start | (row_done & done_pass);
+  assign weights_load = (weights_pending & weights_ready) | (row_done & done_strip);
+  assign weights_advance = row_done & ~done_strip & ~done_pass;
 
   always_ff @(posedge gated_clk) begin
     if (flush) begin
@@ -145,7 +165,9 @@ module vfilter
     end else if (weights_setup) begin
       weights_valid <= 1'b0;
       weights_pending <= 1'b1;
-    end else if (weights_pending & weights_ready) begin
+    end else if (row_end) begin
+      weights_valid <= 1'b0;
+    end else if (row_done | (weights_pending & weights_ready)) begin
       weights_valid <= 1'b1;
       weights_pending <= 1'b0;
     end
@@ -207,7 +229,7 @@ module vfilter
   assign texel_mask = stage_mask[FILTER_LATENCY-1];
   assign texel_last = stage_last[FILTER_LATENCY-1];
 
-  assign busy = word_valid | (|stage_valid) | weights_pending;
+  assign busy = word_valid | (|stage_valid) | row_done | weights_pending;
   assign idle = ~active & ~busy;
 
 endmodule
