@@ -65,26 +65,20 @@ module fetch
   logic [14:0] height;
   logic [14:0] strip_left;
   logic [13:0] row;
-  logic [9:0]  sent;
-  logic [1:0]  step;
-
-  logic [8:0]  strip_outputs;
-  logic [9:0]  row_texels;
+  logic [9:0]  strip_texels;
   logic [9:0]  row_left;
   logic        row_end;
+  logic [1:0]  step;
+
+  logic        last_row;
+  logic        last_strip;
   logic        beat_end;
   logic        take;
-  logic        last_row;
   logic        enable;
 
   assign enable = texel_ready;
   assign last_row = ({1'b0, row} == height - 15'd1);
-
-  // Size the strip row from the outputs it feeds
-  assign strip_outputs = (strip_left > 15'd256) ? 9'd256 : strip_left[8:0];
-  assign row_texels = (width == 15'd1) ? 10'd1 : {strip_outputs, width[0]};
-  assign row_left = row_texels - sent;
-  assign row_end = (row_left <= 10'(TEXELS));
+  assign last_strip = (strip_left <= 15'd256);
 
   // Hold each beat for the clocks that it feeds
   always_comb begin
@@ -100,30 +94,62 @@ module fetch
   // Next level
   logic [14:0] next_width;
   logic [14:0] next_height;
+  logic [14:0] start_outputs;
 
   assign next_width = (width[14:1] == 14'd0) ? 15'd1 : {1'b0, width[14:1]};
   assign next_height = (height[14:1] == 14'd0) ? 15'd1 : {1'b0, height[14:1]};
-
-  // Latch the job
-  logic [14:0] start_outputs;
-
   assign start_outputs = (job.width[14:1] == 14'd0) ? 15'd1 : {1'b0, job.width[14:1]};
 
+  // Size the rows of the next strip from the outputs they feed
+  logic [14:0] load_width;
+  logic [14:0] load_outputs;
+  logic [9:0]  load_texels;
+  logic        strip_change;
+
+  always_comb begin
+    if (job_start) begin
+      load_width = job.width;
+      load_outputs = start_outputs;
+    end else if (last_strip) begin
+      load_width = next_width;
+      load_outputs = (next_width[14:1] == 14'd0) ? 15'd1 : {1'b0, next_width[14:1]};
+    end else begin
+      load_width = width;
+      load_outputs = strip_left - 15'd256;
+    end
+  end
+
+  assign load_texels = (load_width == 15'd1) ? 10'd1 : {((load_outputs > 15'd256) ? 9'd256 : load_outputs[8:0]), load_width[0]};
+  assign strip_change = job_start | (take & row_end & last_row);
+
+  // Latch the job
   always_ff @(posedge gated_clk) begin
     if (job_start) begin
       format <= job.format;
       wide <= (job.format == FORMAT_RGBA16F);
-      width <= job.width;
+    end
+    if (strip_change) begin
+      width <= load_width;
+      strip_left <= load_outputs;
+      strip_texels <= load_texels;
+    end
+    if (job_start)
       height <= job.height;
-      strip_left <= start_outputs;
-    end else if (take & row_end & last_row) begin
-      if (strip_left <= 15'd256) begin
-        width <= next_width;
-        height <= next_height;
-        strip_left <= (next_width[14:1] == 14'd0) ? 15'd1 : {1'b0, next_width[14:1]};
-      end else begin
-        strip_left <= strip_left - 15'd256;
-      end
+    else if (take & row_end & last_row & last_strip)
+      height <= next_height;
+  end
+
+  // Count the texels left in the row, so that the row end comes from a flop
+  always_ff @(posedge gated_clk) begin
+    if (strip_change) begin
+      row_left <= load_texels;
+      row_end <= (load_texels <= 10'(TEXELS));
+    end else if (take & row_end) begin
+      row_left <= strip_texels;
+      row_end <= (strip_texels <= 10'(TEXELS));
+    end else if (take) begin
+      row_left <= row_left - 10'(TEXELS);
+      row_end <= (row_left <= 10'(2 * TEXELS));
     end
   end
 
@@ -132,20 +158,17 @@ module fetch
     if (flush) begin
       active <= 1'b0;
       row <= 14'd0;
-      sent <= 10'd0;
       step <= 2'd0;
     end else if (job_start) begin
       active <= (job.width != 15'd1) | (job.height != 15'd1);
       row <= 14'd0;
-      sent <= 10'd0;
       step <= 2'd0;
     end else if (take) begin
       step <= beat_end ? 2'd0 : step + 2'd1;
-      sent <= row_end ? 10'd0 : sent + 10'(TEXELS);
       if (row_end) begin
         if (last_row) begin
           row <= 14'd0;
-          if (strip_left <= 15'd256)
+          if (last_strip)
             active <= (next_width != 15'd1) | (next_height != 15'd1);
         end else begin
           row <= row + 14'd1;
