@@ -1,0 +1,32 @@
+# Stage opening
+source flow/settings.tcl
+source $setup_script
+source $suppress_script
+file mkdir $report_dir
+set_thread_count $thread_count
+
+# Read the timing views, cells first so that times are in ps
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib [concat $libs($corner) $macro_libs($corner)] {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# Read the previous stage's database, or the views and the netlist
+if {[info exists stage_input]} {
+  read_db $stage_input
+} else {
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  read_verilog $build_dir/1_synth.v
+  link_design $design
+}
+set_dont_use $dont_use
+
+# Wire RC, with clock wires on M5
+source $rc_script
+set_wire_rc -clock -layer M5
+source flow/checks.tcl

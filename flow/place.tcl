@@ -1,0 +1,43 @@
+# Mipgen placement
+set stage_input build/mipgen/3_pdn.odb
+source flow/open.tcl
+read_constraints $sdc(func)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Buffer the ports and repair ties before placing
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+foreach tie [list $tie_high $tie_low] {
+  repair_tie_fanout [join $tie /]
+}
+
+# Timing-driven global placement
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+
+# Repair slew, load and fanout, then setup with ideal clocks
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0 -max_utilization 80
+
+# Legalize
+detailed_placement
+improve_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Checks
+global_connect
+check_constraints $report_dir/place_check_setup.rpt
+check_macros {R0 MY}
+check_supplies {VDD VSS}
+
+# Reports
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded > $report_dir/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -scenes fast > $report_dir/place_hold.rpt
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
+write_db $build_dir/4_place.odb
+puts "place: wrote $build_dir/4_place.odb"
+stage_summary place

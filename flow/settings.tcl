@@ -1,0 +1,39 @@
+# Mipgen flow settings
+
+set design mipgen
+set build_dir build/mipgen
+set report_dir $build_dir/reports
+set setup_script build/tech/setup.tcl
+
+# Synthesis
+set rtl_dir rtl
+set clock_period 943
+
+# Timing modes
+set sdc(func) constraints/func.sdc
+set sdc(shift) constraints/shift.sdc
+
+# Floorplan
+set core_width 340.2
+set core_height 85.05
+set core_margin 2.16
+set core_utilization 0.52
+set region_density 0.55
+set macro_channel 8.0
+set macro_halo 1.0
+set west_units {u_ahb_regs u_cdc u_reset_sync u_sequencer}
+set line_buffer_units {u_vfilter u_encode u_hfilter u_line_buffer}
+set east_units {u_fetch u_axi_read u_write_back u_tail_buffer}
+set pin_spacing_tracks 2
+
+# Power grid
+set rail_width 0.018
+set strap_pitch 5.4
+set macro_strap_pitch 2.7
+set mesh_pitch 21.6
+
+# Placement
+set place_density 0.60
+set setup_slack_target -47
+set slvt_share_limit 0.35
+set thread_count 8

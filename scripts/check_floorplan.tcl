@@ -1,0 +1,209 @@
+# Floorplan and scan check
+source flow/settings.tcl
+source $setup_script
+set checked_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/4_place.odb"}]
+puts "check_floorplan: $checked_db"
+read_db $checked_db
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set passed 0
+set failed 0
+
+proc item {name faults {note ""}} {
+  if {[llength $faults]} {
+    incr ::failed
+    puts "FAIL $name: [join [lrange $faults 0 4] {; }][expr {[llength $faults] > 5 ? " and [expr {[llength $faults] - 5}] more" : ""}]"
+  } else {
+    incr ::passed
+    puts "PASS $name$note"
+  }
+}
+
+proc microns {value} {
+  return [format %.3f [expr {$value / double($::dbu)}]]
+}
+
+# Gather macros and cells
+set macros {}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getName] ne $tap_cell} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set macros [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]
+
+# Utilization, cells and macros over the core
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+set faults {}
+if {$utilization < $core_utilization - 0.05 || $utilization > $core_utilization + 0.10} {
+  lappend faults [format "%.1f%%, outside %.0f%% to %.0f%%" [expr {100 * $utilization}] [expr {100 * ($core_utilization - 0.05)}] [expr {100 * ($core_utilization + 0.10)}]]
+}
+item utilization $faults [format " (%.1f%%)" [expr {100 * $utilization}]]
+
+# Macro row, orientation and channels
+set faults {}
+set expected [expr {12}]
+if {[llength $macros] != $expected} {
+  lappend faults "[llength $macros] macros, expected $expected"
+}
+set index 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set wanted [expr {$index % 2 ? "R0" : "MY"}]
+  if {[$inst getOrient] ne $wanted} {
+    lappend faults "[$inst getName] is [$inst getOrient], expected $wanted"
+  }
+  if {[$box yMin] != [$core yMin]} {
+    lappend faults "[$inst getName] is not flush with the south core edge"
+  }
+  if {$index > 0} {
+    set gap [microns [expr {[$box xMin] - $previous_right}]]
+    set wanted_gap [expr {$index % 2 ? $macro_channel : 0.0}]
+    if {abs($gap - $wanted_gap) > 0.05} {
+      lappend faults "[$inst getName] stands $gap um from its neighbour, expected $wanted_gap"
+    }
+  }
+  set previous_right [$box xMax]
+  incr index
+}
+item "macro orientation" $faults " (pairs face $macro_channel um channels, back edges abut)"
+
+# Keep-outs: no cell within the halo of a macro
+set halo [expr {round($macro_halo * $dbu)}]
+set faults {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo && [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+      lappend faults "[$inst getName] within $macro_halo um of [$macro getName]"
+    }
+  }
+}
+item "macro keep-outs" $faults
+
+# Pin sides
+set faults {}
+if {[llength $macros] >= 12} {
+  set tail_x [[[lindex $macros 8] getBBox] xMin]
+} else {
+  set tail_x [$core xMax]
+  lappend faults "no tail buffer macros, so the east part is unknown"
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins [$bterm getBPins]
+  if {![llength $pins]} {
+    lappend faults "$name has no pin"
+    continue
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set west [expr {[$box xMin] == [$die xMin]}]
+  set north [expr {[$box yMax] == [$die yMax]}]
+  if {[string match m_axi_* $name]} {
+    set over_east [expr {[$box xMin] >= $tail_x}]
+    set wants_east [expr {[string match m_axi_r* $name] || [string match m_axi_w* $name]}]
+    if {!$north} {
+      lappend faults "$name is not on the north edge"
+    } elseif {$over_east != $wants_east && [llength $macros] >= 12} {
+      lappend faults "$name is over the [expr {$over_east ? "east" : "west"}] part"
+    }
+  } elseif {!$west} {
+    lappend faults "$name is not on the west edge"
+  }
+}
+item "pin sides" $faults
+
+# Routing layers: signals up to M7, M8 and M9 for the supplies
+set faults {}
+set top_signal [lindex [split $signal_layers -] 1]
+set top_level [[[$block getTech] findLayer $top_signal] getRoutingLevel]
+if {$top_signal ne "M7"} {
+  lappend faults "signal layers end at $top_signal"
+}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set level [[$box getTechLayer] getRoutingLevel]
+      set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+      if {!$supply && $level > $top_level} {
+        lappend faults "pin [$bterm getName] on [[$box getTechLayer] getName]"
+      }
+      if {$supply && $level < 8} {
+        lappend faults "supply pin [$bterm getName] on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+set routed 0
+foreach net [$block getNets] {
+  set supply [expr {[$net getSigType] in {POWER GROUND}}]
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      set layer [$shape getTechLayer]
+      if {!$supply && [$layer getRoutingLevel] > $top_level} {
+        lappend faults "net [$net getName] on [$layer getName]"
+      }
+    }
+  }
+  if {!$supply && [$net getWire] ne "NULL"} {
+    incr routed
+  }
+}
+if {$routed} {
+  lappend faults "$routed signal nets are routed, and their wires are not judged here yet"
+}
+item "routing layers" $faults " (signals M2 to $top_signal, supplies on M8 and M9)"
+
+# Scan: every flop a scan flop, chains stitched, one domain per chain
+set faults {}
+set scan_masters [dict values $scan_twins]
+set flops 0
+set stitched 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $scan_twins $master]} {
+    lappend faults "[$inst getName] is a plain flop"
+  } elseif {[string match DFFASRHQNx1_* $master] && ![string match u_reset_sync.* [$inst getName]]} {
+    lappend faults "[$inst getName] is an asynchronous flop outside reset_sync"
+  } elseif {$master in $scan_masters} {
+    incr flops
+    set driver [[$inst findITerm SI] getNet]
+    if {$driver ne "NULL" && ![string match scan_tie* [$driver getName]]} {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "QN"} {
+          incr stitched
+          break
+        }
+      }
+    }
+  }
+}
+set scan_ports [llength [lsearch -all [lmap bterm [$block getBTerms] { $bterm getName }] {scan_in*}]]
+if {$stitched < $flops - $scan_ports} {
+  lappend faults "chains not stitched: $stitched of $flops scan inputs come from a flop, so count and domain of the 8 chains are not judged"
+}
+item "scan chains" $faults " ($flops scan flops)"
+
+puts "check_floorplan: $passed passed, $failed failed"
+puts "$passed passed, $failed failed"
+if {$failed} {
+  exit 1
+}
