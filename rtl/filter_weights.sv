@@ -16,7 +16,7 @@ module filter_weights #(
   output logic [LANES-1:0][14:0] weight2
 );
 
-  // Setup sequence
+  // Step through setup: divide, start the sums, spread the lanes, close
   typedef enum logic [2:0] {
     PHASE_IDLE,
     PHASE_DIVIDE,
@@ -59,7 +59,7 @@ module filter_weights #(
     end
   end
 
-  // Restoring division of 2^30 by the size, one quotient bit a clock
+  // Divide 2^30 by the size, one restoring step a clock
   logic [15:0] trial;
   logic        odd_size;
 
