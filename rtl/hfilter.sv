@@ -89,83 +89,81 @@ module hfilter
   logic weights_advance;
   logic [13:0] load_index;
 
-  // Choose the work of this clock
-  logic              enable;
-  logic              run;
-  logic              flush_pending;
-  logic [LANES-1:0]  flush_mask;
-  logic              group_valid;
-  logic              take;
-  logic              emit;
-  logic [LANES-1:0]  emit_mask;
-  logic              emit_last;
-  logic [LANES-1:0]  own_mask;
-  logic [LANES-1:0]  even_mask;
+  // Every word passes through the group register, so the taps reach the
+  // multipliers with no select in front. An odd width emits a group when the
+  // next word brings its last third tap, and a last word with outputs of its
+  // own is emitted alone a clock later.
+  logic                    enable;
+  logic                    run;
+  logic [TEXELS-1:0][63:0] group;
+  logic [TEXELS-1:0]       group_mask;
+  logic                    group_valid;
+  logic                    group_last;
+  logic                    pass_end;
+  logic                    take;
+  logic                    emit;
+  logic [LANES-1:0]        emit_mask;
+  logic                    emit_last;
+  logic                    word_own;
+  logic [LANES-1:0]        even_mask;
+  logic [LANES-1:0]        own_mask;
 
   assign enable = half_ready;
   assign run = enable & active & weights_valid;
+  assign word_own = (TEXELS > 2) ? word_mask[2 % TEXELS] : 1'b0;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_masks
-    assign even_mask[lane] = word_mask[2 * lane];
+    assign even_mask[lane] = group_mask[2 * lane];
     if (2 * lane + 2 < TEXELS) begin : g_own
-      assign own_mask[lane] = word_mask[2 * lane + 2];
+      assign own_mask[lane] = group_mask[2 * lane + 2];
     end else begin : g_none
       assign own_mask[lane] = 1'b0;
     end
   end
 
+  // Hold the next pass's first word back until the weights are set up
+  assign pass_end = group_valid & group_last & last_row & last_strip;
+
   always_comb begin
-    take = 1'b0;
+    take = run & word_valid & ~pass_end;
     emit = 1'b0;
-    emit_mask = '0;
-    emit_last = 1'b0;
-    if (run) begin
-      if (flush_pending) begin
+    emit_mask = even_mask;
+    emit_last = group_last;
+    if (run & group_valid) begin
+      if (!odd_width) begin
         emit = 1'b1;
-        emit_mask = flush_mask;
-        emit_last = 1'b1;
+      end else if (group_last) begin
+        emit = 1'b1;
+        emit_mask = own_mask;
       end else if (word_valid) begin
-        take = 1'b1;
-        if (!odd_width) begin
-          emit = 1'b1;
-          emit_mask = even_mask;
-          emit_last = word_last;
-        end else if (group_valid) begin
-          emit = 1'b1;
-          emit_mask = '1;
-          emit_last = word_last & ~own_mask[0];
-        end
+        emit = 1'b1;
+        emit_mask = '1;
+        emit_last = word_last & ~word_own;
       end
     end
   end
 
   assign word_ready = take;
 
-  // Keep the previous group of an odd width
-  logic [TEXELS-1:0][63:0] group;
-
   always_ff @(posedge gated_clk) begin
-    if (take & odd_width)
+    if (take) begin
       group <= word_data;
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (flush | job_start) begin
-      group_valid <= 1'b0;
-      flush_pending <= 1'b0;
-    end else if (run) begin
-      if (flush_pending) begin
-        flush_pending <= 1'b0;
-      end else if (take & odd_width) begin
-        group_valid <= ~word_last;
-        flush_pending <= word_last & own_mask[0];
-      end
+      group_mask <= word_mask;
     end
   end
 
+  // Odd widths mark only a last word with outputs of its own
   always_ff @(posedge gated_clk) begin
-    if (take)
-      flush_mask <= own_mask;
+    if (flush | job_start) begin
+      group_valid <= 1'b0;
+      group_last <= 1'b0;
+    end else if (take) begin
+      group_valid <= ~odd_width | ~word_last | word_own;
+      group_last <= word_last & (~odd_width | word_own);
+    end else if (emit) begin
+      group_valid <= 1'b0;
+      group_last <= 1'b0;
+    end
   end
 
   // Count rows, strips and passes on each row's last output
@@ -257,11 +255,7 @@ module hfilter
   // Line up the taps of each output
   logic [TEXELS:0][63:0] source;
 
-  assign source[TEXELS] = word_data[0];
-
-  for (genvar index = 0; index < TEXELS; index++) begin : g_source
-    assign source[index] = odd_width ? group[index] : word_data[index];
-  end
+  assign source = {word_data[0], group};
 
   // Filter every lane and channel
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -303,7 +297,7 @@ module hfilter
   assign half_mask = stage_mask[FILTER_LATENCY-1];
   assign half_last = stage_last[FILTER_LATENCY-1];
 
-  assign busy = word_valid | (|stage_valid) | group_valid | flush_pending | weights_pending;
+  assign busy = word_valid | (|stage_valid) | group_valid | weights_pending;
   assign idle = ~active & ~busy;
 
 endmodule
