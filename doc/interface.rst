@@ -205,7 +205,7 @@ them are ignored, both with OKAY.
    * - 0x1C
      - CONTROL
      - RW
-     - bit 0 START (write 1 to start, reads 0), bit 1 IRQ_ENABLE
+     - bit 1 IRQ_ENABLE
    * - 0x20
      - STATUS
      - RO, W1C
@@ -214,6 +214,10 @@ them are ignored, both with OKAY.
      - CAPABILITY
      - RO
      - bits 3:0 LANES, bits 31:16 0x4D47
+   * - 0x28
+     - START
+     - WO
+     - any write starts a job; reads 0
 
 Unused bits read 0 and are not stored. All registers reset to 0 on
 ``hresetn``.
@@ -221,7 +225,8 @@ Unused bits read 0 and are not stored. All registers reset to 0 on
 Job control
 ~~~~~~~~~~~
 
-A write of CONTROL with START set while STATUS.BUSY is 0 starts a job. The
+A write of START while STATUS.BUSY is 0 starts a job. START has an address
+of its own, so that the response to it follows from the address phase. The
 descriptor registers are copied into a launch register, and STATUS.BUSY
 reads 1 from the next cycle. BUSY falls only when the job has completed
 and the core has gone idle. The job then sets STATUS.DONE and ERROR, and
@@ -262,10 +267,14 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - write of a descriptor register, or CONTROL with START set, while BUSY is 1
-     - ERROR response, nothing changes (IRQ_ENABLE too)
-   * - CONTROL written with START 0 while BUSY is 1
+   * - write of a descriptor register or of START while BUSY is 1
+     - ERROR response, nothing changes
+   * - CONTROL written while BUSY is 1
      - OKAY, IRQ_ENABLE is updated
+   * - a descriptor write in the data phase right behind START
+     - ERROR (BUSY is checked in the data phase and already reads 1)
+   * - START while DONE is set
+     - the job starts, and DONE stays set until it is cleared or the next completion
    * - STATUS read in the cycle after START
      - BUSY reads 1
    * - write of 1 to STATUS.DONE in the cycle in which a job completes
@@ -309,7 +318,9 @@ low).
 When ``rst_n`` falls, the AXI VALID and READY outputs fall in the same
 cycle, and no handshake completes at the pins until the reset has been
 released. A job that was pending or running completes with ERROR 6 and
-raises ``irq``, and it never runs after the reset. While the core is in
+raises ``irq``, and it never runs after the reset. In this case DONE is set
+while BUSY still reads 1, and a START from the interrupt handler gets ERROR
+until the core has left reset. While the core is in
 reset, as seen from ``hclk``, BUSY reads 1 and a START gets ERROR. The
 minimum length of ``rst_n`` covers two ``hclk`` synchronizer stages, the
 withdrawal of the launch request, and the core's own synchronizer. The

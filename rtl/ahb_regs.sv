@@ -36,6 +36,7 @@ module ahb_regs
   localparam logic [3:0] REG_CONTROL = 4'd7;
   localparam logic [3:0] REG_STATUS = 4'd8;
   localparam logic [3:0] REG_CAPABILITY = 4'd9;
+  localparam logic [3:0] REG_START = 4'd10;
   localparam logic [3:0] REG_UNLISTED = 4'd15;
 
   localparam logic [15:0] CAPABILITY_ID = 16'h4D47;
@@ -62,6 +63,7 @@ module ahb_regs
   logic busy;
   logic descriptor_write;
   logic control_write;
+  logic start_write;
   logic status_write;
   logic error_first;
   logic write_okay;
@@ -91,16 +93,17 @@ module ahb_regs
   // Decide the response in the first data cycle
   assign descriptor_write = data_write & (data_register <= REG_DST_BASE_HI);
   assign control_write = data_write & (data_register == REG_CONTROL);
+  assign start_write = data_write & (data_register == REG_START);
   assign status_write = data_write & (data_register == REG_STATUS);
 
-  // START arrives with the write data, so hwdata[0] reaches HRESP and HREADYOUT through one gate
-  assign error_first = hresetn & data_valid & (data_size_error | (busy & (descriptor_write | (control_write & ahb_hwdata[0]))));
+  // START has an address of its own, so the response follows from the address phase alone
+  assign error_first = data_valid & (data_size_error | (busy & (descriptor_write | start_write)));
 
   assign ahb_hreadyout = ~error_first;
   assign ahb_hresp = error_first | error_second;
 
   assign write_okay = hresetn & data_valid & data_write & ~error_first;
-  assign start_accept = write_okay & (data_register == REG_CONTROL) & ahb_hwdata[0];
+  assign start_accept = write_okay & start_write;
 
   // Descriptor and control registers
   always_ff @(posedge hclk) begin
