@@ -158,11 +158,17 @@ module write_back
   logic [6:0]  beats_left;
   logic [34:0] row_next;
   logic [34:0] strip_next;
+  logic [34:0] strip_second;
+  logic [14:0] level_last_row;
+  logic [5:0]  level_last_strip;
   logic        last_row;
   logic        last_strip;
-  logic [7:0]  page_left;
+  logic [4:0]  page_left;
   logic [4:0]  burst_beats;
   logic        burst_row_end;
+  logic [7:0]  page_sum;
+  logic [27:0] page_next;
+  logic [34:0] burst_next;
 
   logic        plan_valid;
   logic        plan_take;
@@ -172,21 +178,33 @@ module write_back
   logic        plan_level_last;
   logic        plan_tail;
 
-  assign last_row = row == level_height - 15'd1;
-  assign last_strip = strip == level_strips - 6'd1;
-  assign page_left = 8'd128 - {1'b0, cursor[6:0]};
+  assign last_row = row == level_last_row;
+  assign last_strip = strip == level_last_strip;
 
+  // Keep the second row of the next strip ready, so that a strip change needs no adder.
+  // It trails strip_next by a cycle, and a strip always lasts several bursts.
+  always_ff @(posedge unit_clk) begin
+    strip_second <= strip_next + 35'(level_pitch);
+  end
+  assign page_left = 5'd16 - {1'b0, cursor[3:0]};
+
+  // Step within a 4 KiB page, carrying into the page number only at its end
+  assign page_sum = {1'b0, cursor[6:0]} + 8'(burst_beats);
+  assign page_next = cursor[34:7] + 28'd1;
+  assign burst_next = {page_sum[7] ? page_next : cursor[34:7], page_sum[6:0]};
+
+  // Only the last 16 beats of a page can cut a burst short
   always_comb begin
     burst_beats = 5'd16;
-    if ({1'b0, beats_left} < 8'(burst_beats)) begin
+    if (beats_left < 7'd16) begin
       burst_beats = 5'(beats_left);
     end
-    if (page_left < 8'(burst_beats)) begin
-      burst_beats = 5'(page_left);
+    if (cursor[6:4] == 3'b111 && page_left < burst_beats) begin
+      burst_beats = page_left;
     end
   end
 
-  assign burst_row_end = {1'b0, beats_left} == 8'(burst_beats);
+  assign burst_row_end = beats_left == 7'(burst_beats);
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
@@ -249,6 +267,8 @@ module write_back
       beats_left <= (setup_strips == 6'd1) ? setup_last_beats : full_beats;
       row_next <= level_base + 35'(setup_pitch);
       strip_next <= level_base + 35'(full_beats);
+      level_last_row <= level_height - 15'd1;
+      level_last_strip <= setup_strips - 6'd1;
     end else if (plan_state == PLAN_RUN && !plan_valid) begin
       plan_address <= cursor;
       plan_length <= 4'(burst_beats - 5'd1);
@@ -256,7 +276,7 @@ module write_back
       plan_level_last <= burst_row_end & last_row & last_strip;
       plan_tail <= level_tail;
       if (!burst_row_end) begin
-        cursor <= cursor + 35'(burst_beats);
+        cursor <= burst_next;
         beats_left <= beats_left - 7'(burst_beats);
       end else if (!last_row) begin
         row <= row + 15'd1;
@@ -267,7 +287,7 @@ module write_back
         strip <= strip + 6'd1;
         row <= 15'd0;
         cursor <= strip_next;
-        row_next <= strip_next + 35'(level_pitch);
+        row_next <= strip_second;
         strip_next <= strip_next + 35'(full_beats);
         beats_left <= (strip + 6'd2 == level_strips) ? level_last_beats : full_beats;
       end
