@@ -2,7 +2,7 @@
 module mipgen
   import mipgen_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
