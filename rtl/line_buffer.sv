@@ -129,7 +129,9 @@ module line_buffer
   assign three = height[0] & ~single;
   assign rows_present = slot_full[read_slot] & (single | slot_full[read_slot + 2'd1]) & (~three | slot_full[read_slot + 2'd2]);
 
-  // Issue a read when the queue has room for its data
+  // Issue a read only against a free queue entry, counting this clock's pop.
+  // Three entries cover the three clocks from issue to queue, so reads can
+  // run at one a clock.
   logic       pop;
   logic [1:0] outstanding;
   logic       issue;
