@@ -20,7 +20,7 @@ tables:
 
 # Unit tests of the arithmetic
 unit:
-	$(PYTHON) tests/unit/filter/run.py
+	$(PYTHON) tests/unit/filter/run_filter_test.py
 	$(PYTHON) tests/unit/format/run.py
 
 # Lock, design and bench checks, as CI runs them

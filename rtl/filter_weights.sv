@@ -40,7 +40,7 @@ module filter_weights #(
     end else begin
       case (phase)
         PHASE_DIVIDE: begin
-          if (divide_count == 5'd29)
+          if (divide_count == 5'd29 || !odd_size)
             phase <= PHASE_START;
         end
         PHASE_START: begin
@@ -144,8 +144,14 @@ module filter_weights #(
     logic [30:0] base_step;
     logic [30:0] base_next0;
     logic [30:0] base_next2;
+    logic [30:0] step0;
+    logic [30:0] step2;
     logic [30:0] next0;
     logic [30:0] next2;
+    logic        above_base_next;
+    logic        above_base;
+    logic        above_step;
+    logic        above;
 
     // Spread the lanes once, then step by a whole strip
     assign base_step = (phase == PHASE_SPREAD) ? 31'(reciprocal * k) : {1'b0, reciprocal} << 8;
@@ -162,17 +168,27 @@ module filter_weights #(
       end
     end
 
+    // Compare every candidate sum before the select, so that the stall enable drives muxes only
+    assign step0 = sum0[k] - 31'(reciprocal * LANES);
+    assign step2 = sum2[k] + 31'(reciprocal * LANES);
+    assign above_base_next = base_next0[15:0] > total_low;
+    assign above_base = base_sum0[k][15:0] > total_low;
+    assign above_step = step0[15:0] > total_low;
+
     // Select the sums of the next outputs
     always_comb begin
       if (next_strip) begin
         next0 = base_next0;
         next2 = base_next2;
+        above = above_base_next;
       end else if (load) begin
         next0 = base_sum0[k];
         next2 = base_sum2[k];
+        above = above_base;
       end else begin
-        next0 = sum0[k] - 31'(reciprocal * LANES);
-        next2 = sum2[k] + 31'(reciprocal * LANES);
+        next0 = step0;
+        next2 = step2;
+        above = above_step;
       end
     end
 
@@ -180,7 +196,7 @@ module filter_weights #(
       if (load || advance) begin
         sum0[k] <= next0;
         sum2[k] <= next2;
-        middle_weight[k] <= (next0[15:0] > total_low) ? middle_plus : middle;
+        middle_weight[k] <= above ? middle_plus : middle;
       end
     end
 
