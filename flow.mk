@@ -12,7 +12,7 @@ RTL_FILES := $(wildcard rtl/*.sv)
 OPEN_SCRIPTS := flow/settings.tcl flow/open.tcl flow/checks.tcl
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: tech synth floorplan pdn place check-floorplan test-check-floorplan flow-clean
+.PHONY: tech synth floorplan pdn place check-floorplan test-check-floorplan record flow-clean
 
 # Technology set-up from the installed platform
 tech: $(TECH_BUILD)/setup.tcl
@@ -53,3 +53,7 @@ test-check-floorplan: $(FLOW_BUILD)/4_place.odb
 
 flow-clean:
 	rm -rf $(FLOW_BUILD) $(TECH_BUILD)
+
+# Append the placed design's figures to the run table (RUN=name)
+record:
+	$(PYTHON) flow/record_run.py $(RUN) --stage place

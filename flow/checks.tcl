@@ -125,6 +125,8 @@ proc stage_summary {stage} {
     cell_area_um2 [format %.1f $cell_area] \
     utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]] \
     slvt_pct [format %.1f [expr {$cells ? 100.0 * $slvt / $cells : 0}]]]
+  dict set figures setup_target_ps $::setup_slack_target
+  dict set figures setup_target [expr {[lindex $slacks 0] ne "none" && [lindex $slacks 0] < $::setup_slack_target ? "missed" : "met"}]
   set stream [open $::report_dir/${stage}_summary.txt w]
   dict for {key value} $figures {
     puts $stream "$key $value"
@@ -134,4 +136,16 @@ proc stage_summary {stage} {
   if {$cells && $slvt > $::slvt_share_limit * $cells} {
     error "SLVT cells are [dict get $figures slvt_pct]% of the cells, above [expr {100 * $::slvt_share_limit}]%"
   }
+}
+
+# Area of every cell and macro in um2
+proc design_area {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  return $area
 }

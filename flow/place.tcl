@@ -4,11 +4,13 @@ source flow/open.tcl
 read_constraints $sdc(func)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Buffer the ports and repair ties before placing
+# Buffer the ports
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
-foreach tie [list $tie_high $tie_low] {
-  repair_tie_fanout [join $tie /]
-}
+
+# Buffer the high-fanout enables before placing
+# Without this, the resizer spent over twenty minutes re-reducing the wire
+# parasitics of the pipeline enables, which have up to 3,600 loads.
+repair_design -pre_placement
 
 # Timing-driven global placement
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
@@ -16,7 +18,7 @@ global_placement -timing_driven -routability_driven -density $place_density -pad
 # Repair slew, load and fanout, then setup with ideal clocks
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0 -max_utilization 80
+repair_timing -setup -setup_margin 0 -repair_tns $repair_tns_percent -max_utilization 80
 
 # Legalize
 detailed_placement
@@ -31,8 +33,8 @@ check_macros {R0 MY}
 check_supplies {VDD VSS}
 
 # Reports
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded > $report_dir/place_setup.rpt
-report_checks -path_delay min -group_path_count 5 -scenes fast > $report_dir/place_hold.rpt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -format full_clock_expanded > $report_dir/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -scenes fast > $report_dir/place_hold.rpt
 report_tns
 report_wns
 report_worst_slack -max

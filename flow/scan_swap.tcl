@@ -2,12 +2,6 @@
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# Tie every scan input low until the chains are stitched
-set tie_master [[ord::get_db] findMaster [lindex $tie_low 0]]
-set tie_inst [odb::dbInst_create $block $tie_master scan_tie]
-set scan_tie [odb::dbNet_create $block scan_tie_low]
-[$tie_inst findITerm [lindex $tie_low 1]] connect $scan_tie
-
 # Replace each plain flop by its twin under the same name
 set swapped 0
 foreach inst [$block getInsts] {
@@ -28,7 +22,10 @@ foreach inst [$block getInsts] {
     [$twin findITerm $pin] connect $net
   }
   [$twin findITerm SE] connect $scan_enable
-  [$twin findITerm SI] connect $scan_tie
+
+  # Loop the scan input back from the flop's own output until the chains are stitched.
+  # This costs no tie cell and puts the stitched chain's load on every QN already.
+  [$twin findITerm SI] connect [dict get $nets QN]
   incr swapped
 }
 puts "scan: $swapped flops swapped for their scan twins"

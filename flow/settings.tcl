@@ -14,10 +14,10 @@ set sdc(func) constraints/func.sdc
 set sdc(shift) constraints/shift.sdc
 
 # Floorplan
-set core_width 340.2
-set core_height 85.05
-set core_margin 2.16
 set core_utilization 0.52
+set core_aspect_ratio 4
+set core_size {}
+set core_margin 2.16
 set region_density 0.55
 set macro_channel 8.0
 set macro_halo 1.0
@@ -34,6 +34,7 @@ set mesh_pitch 21.6
 
 # Placement
 set place_density 0.60
+set repair_tns_percent 20
 set setup_slack_target -47
 set slvt_share_limit 0.35
 set thread_count 8

@@ -174,7 +174,6 @@ item "routing layers" $faults " (signals M2 to $top_signal, supplies on M8 and M
 
 # Scan: every flop a scan flop, chains stitched, one domain per chain
 set faults {}
-set scan_masters [dict values $scan_twins]
 set flops 0
 set stitched 0
 foreach inst [$block getInsts] {
@@ -183,12 +182,12 @@ foreach inst [$block getInsts] {
     lappend faults "[$inst getName] is a plain flop"
   } elseif {[string match DFFASRHQNx1_* $master] && ![string match u_reset_sync.* [$inst getName]]} {
     lappend faults "[$inst getName] is an asynchronous flop outside reset_sync"
-  } elseif {$master in $scan_masters} {
+  } elseif {[string match SDF* $master]} {
     incr flops
     set driver [[$inst findITerm SI] getNet]
-    if {$driver ne "NULL" && ![string match scan_tie* [$driver getName]]} {
+    if {$driver ne "NULL"} {
       foreach iterm [$driver getITerms] {
-        if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "QN"} {
+        if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "QN" && [$iterm getInst] ne $inst} {
           incr stitched
           break
         }

@@ -1,0 +1,49 @@
+#!/usr/bin/env python3
+# Run record
+
+import argparse
+import csv
+import datetime
+import subprocess
+from pathlib import Path
+
+COLUMNS = ["run", "date", "commit", "stage", "wns_ps", "tns_ps", "hold_ps", "overflow", "drc", "cell_area_um2", "cells"]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="append a stage summary to runs/runs.csv")
+    parser.add_argument("run")
+    parser.add_argument("--stage", default="place")
+    parser.add_argument("--reports", default="build/mipgen/reports", type=Path)
+    parser.add_argument("--table", default="runs/runs.csv", type=Path)
+    args = parser.parse_args()
+
+    # Read the stage's figures
+    summary = {}
+    for line in (args.reports / f"{args.stage}_summary.txt").read_text().splitlines():
+        key, _, value = line.partition(" ")
+        summary[key] = value
+    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
+    row = {
+        "run": args.run,
+        "date": datetime.date.today().isoformat(),
+        "commit": commit,
+        "stage": args.stage,
+        "overflow": summary.get("overflow", "-"),
+        "drc": summary.get("drc", "-"),
+    }
+    for key in ["wns_ps", "tns_ps", "hold_ps", "cell_area_um2", "cells"]:
+        row[key] = summary.get(key, "-")
+
+    # Append, writing the header for a new table
+    new = not args.table.exists()
+    with args.table.open("a", newline="") as stream:
+        writer = csv.DictWriter(stream, fieldnames=COLUMNS)
+        if new:
+            writer.writeheader()
+        writer.writerow(row)
+    print(f"record_run: {args.run} appended to {args.table}")
+
+
+if __name__ == "__main__":
+    main()
