@@ -26,9 +26,12 @@ module filter_weights #(
   } phase_t;
 
   phase_t      phase;
+  logic        odd_size;
   logic [4:0]  divide_count;
   logic [14:0] remainder;
   logic [29:0] reciprocal;
+
+  assign odd_size = size[0] & (|size[14:1]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -61,10 +64,8 @@ module filter_weights #(
 
   // Divide 2^30 by the size, one restoring step a clock
   logic [15:0] trial;
-  logic        odd_size;
 
   assign trial = {remainder, 1'b0} - {1'b0, size};
-  assign odd_size = size[0] & (|size[14:1]);
 
   always_ff @(posedge clk) begin
     if (setup) begin
