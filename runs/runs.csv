@@ -1,0 +1,2 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
+place-01,2026-12-25,42c4a18,place,-314.9,-364266.7,-17.6,-,-,23881.9,198374
