@@ -2,7 +2,7 @@
 package mipgen_pkg;
 
   // Pipeline latencies in enabled clock edges
-  localparam int FILTER_LATENCY = 5;
+  localparam int FILTER_LATENCY = 7;
   localparam int UNPACK_LATENCY = 2;
   localparam int ENCODE_LATENCY = 3;
 

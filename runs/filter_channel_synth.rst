@@ -239,14 +239,143 @@ between its two lanes. With the horizontal filter at eight channels, that
 gives twelve channels (about 80,000 cells). One lane (eight channels) gives
 about 53,000 cells.
 
+Seven stages for placement
+--------------------------
+
+The first placement of the block missed by about 330 ps inside the
+channels, worst at ``exponent_q`` of stage 3, where the upper half of the
+sum, the leading-zero count and the coarse shift share one stage. The
+margins above were taken without derate, wires or scan flops, and 62 to
+76 ps was not enough once every flop had a scan multiplexer in front of it
+and the channels were spread over the core. The channel now has seven
+stages, and ``FILTER_LATENCY`` is 7. The horizontal and vertical filters
+size their valid, mask and last pipes from that constant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1
+     - decode, partial products and the carry-save tree of each multiply
+   * - 2
+     - final adder of each product
+   * - 3
+     - alignment by exponent, 3:2 compression of the three terms
+   * - 4
+     - 58-bit add, sign and one's complement
+   * - 5
+     - leading-zero count, shift by a multiple of 8
+   * - 6
+     - shift by 0 to 7, sticky bit and the owed one
+   * - 7
+     - round to nearest even, pack, special values
+
+The sum is no longer split at bit 29, because the 58-bit add fits in one
+stage on its own. The coarse shift steps by 8 instead of 16, which moves one
+multiplexer level from stage 6 into stage 5.
+
+To time the channel closer to the layout, you change the scripts above in
+three places. ``dfflibmap`` is given ``-dont_use DFFHQx4* -dont_use
+DFFHQNx2* -dont_use DFFHQNx3*`` so that every flop maps to
+``DFFHQNx1_ASAP7_75t_L``. Every such flop in the harness netlist is then
+replaced with ``SDFHx1_ASAP7_75t_L``, with ``SE`` and ``SI`` tied low, so
+that the scan flop's setup and clock-to-output are in every path. The
+timing script adds the derate after the uncertainty:
+
+.. code-block:: tcl
+
+   set_timing_derate -early 0.95
+   set_timing_derate -late 1.05
+
+The target is 150 ps of slack in every stage, which is what the wires of
+the placed block are expected to take. The same setup was run on the five
+stage version for comparison, and each column counts the stages of its own
+version.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Five stages, slack (ps)
+     - Seven stages, arrival (ps)
+     - Seven stages, slack (ps)
+   * - 1
+     - -11
+     - 524
+     - 361
+   * - 2
+     - -6
+     - 517
+     - 371
+   * - 3
+     - -17
+     - 501
+     - 386
+   * - 4
+     - 142
+     - 586
+     - 310
+   * - 5
+     - 328
+     - 458
+     - 438
+   * - 6
+     -
+     - 573
+     - 315
+   * - 7
+     -
+     - 575
+     - 322
+
+.. code-block:: text
+
+   u_channel.tree_q[60]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)   885   524   361 (MET)
+   u_channel.product_q[77]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)   888   517   371 (MET)
+   u_channel.partial_sum_q[24]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)   888   501   386 (MET)
+   u_channel.ones_complement_q[53]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)   897   586   310 (MET)
+   u_channel.exponent_q[3]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)   897   458   438 (MET)
+   u_channel.upper_q[11]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)   888   573   315 (MET)
+   result[1]$_SDFFCE_PP0P_/D (SDFHx1_ASAP7_75t_L)   897   575   322 (MET)
+
+The worst stage is now stage 4 at 310 ps, with 77 ps of clock-to-output
+from the scan flop. Without the derate every stage gains 22 to 28 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells, five stages
+     - Cells, seven stages
+     - Flops, five stages
+     - Flops, seven stages
+   * - ``filter_channel`` alone
+     - 6,684
+     - 7,035
+     - 302
+     - 548
+   * - harness with the channel
+     - 6,965
+     - 7,157
+     - 396
+     - 642
+
+The cell counts include the flops. Both versions were mapped with
+``DFFHQNx1``, so the five stage figures differ slightly from the first
+table. Each channel gains 246 flops and about 350 cells, or about 2,800
+cells for eight channels. The unit test of the filter passes with the new
+latency.
+
 Not checked
 -----------
 
 * Placement, wires and clock skew. The figures are from synthesis with ideal
   clocks.
-* Scan flops. Sign-off replaces every flop with an SDFH cell, whose
-  timing differs from that of ``DFFHQx4``. Any loss comes out of the 62 ps
-  of stage 1.
+* Scan flops in the five stage figures. The seven stage figures use
+  ``SDFHx1`` with ``SE`` tied low, so the shift path is not timed.
+* The seven stage channel in the placed block. The 150 ps set aside for
+  wires is an estimate.
 * Logic in front of the taps or weights. Stage 1 assumes that they come
   straight from flops.
 * Hold, the other corners and power.
