@@ -25,6 +25,24 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 source constraints/interface.sdc
 
+# AXI4 manager port
+set core [at_mean_arrival clk]
+set axi_inputs [get_ports m_axi_* -filter "direction == input"]
+set axi_outputs [get_ports m_axi_* -filter "direction == output"]
+set_input_delay {*}$core -max 400 $axi_inputs
+set_input_delay {*}$core -min 0 $axi_inputs
+set_output_delay {*}$core -max 450 $axi_outputs
+set_output_delay {*}$core -min 0 $axi_outputs
+
+# AHB-Lite port, interrupt and fabric reset
+set fabric [at_mean_arrival hclk]
+set ahb_inputs [get_ports {ahb_* hresetn} -filter "direction == input"]
+set ahb_outputs [get_ports {ahb_* irq} -filter "direction == output"]
+set_input_delay {*}$fabric -max 1000 $ahb_inputs
+set_input_delay {*}$fabric -min 0 $ahb_inputs
+set_output_delay {*}$fabric -max 900 $ahb_outputs
+set_output_delay {*}$fabric -min 0 $ahb_outputs
+
 # Scan ports carry no function in this mode, and the chains are timed in shift mode
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]

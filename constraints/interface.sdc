@@ -1,27 +1,9 @@
-# Mipgen ports and crossings
+# Mipgen drive, load, reset and crossings
 source /opt/signoff/sdc.tcl
 
 # Drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [get_ports *]
-
-# AXI4 manager port
-set core [at_mean_arrival clk]
-set axi_inputs [get_ports m_axi_* -filter "direction == input"]
-set axi_outputs [get_ports m_axi_* -filter "direction == output"]
-set_input_delay {*}$core -max 400 $axi_inputs
-set_input_delay {*}$core -min 0 $axi_inputs
-set_output_delay {*}$core -max 450 $axi_outputs
-set_output_delay {*}$core -min 0 $axi_outputs
-
-# AHB-Lite port, interrupt and fabric reset
-set fabric [at_mean_arrival hclk]
-set ahb_inputs [get_ports {ahb_* hresetn} -filter "direction == input"]
-set ahb_outputs [get_ports {ahb_* irq} -filter "direction == output"]
-set_input_delay {*}$fabric -max 1000 $ahb_inputs
-set_input_delay {*}$fabric -min 0 $ahb_inputs
-set_output_delay {*}$fabric -max 900 $ahb_outputs
-set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # Core reset
 set core_period [get_property [get_clocks clk] period]

@@ -23,18 +23,20 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 source constraints/interface.sdc
 
-# Chains 0 to 6 on the core clock
+# Core clock ports, chains 0 to 6 among them, at 2,000 ps each way
 set core [at_mean_arrival clk]
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core -max 2000 $core_scan_in
-set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 2000 $core_scan_out
-set_output_delay {*}$core -min 0 $core_scan_out
+set core_inputs [get_ports {m_axi_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]} -filter "direction == input"]
+set core_outputs [get_ports {m_axi_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]} -filter "direction == output"]
+set_input_delay {*}$core -max 2000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 2000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
 
-# Chain 7 on the fabric clock
+# Fabric clock ports, chain 7 among them
 set fabric [at_mean_arrival hclk]
-set_input_delay {*}$fabric -max 2000 [get_ports {scan_in[7]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$fabric -max 2000 [get_ports {scan_out[7]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
+set fabric_inputs [get_ports {ahb_* hresetn scan_in[7]} -filter "direction == input"]
+set fabric_outputs [get_ports {ahb_* irq scan_out[7]} -filter "direction == output"]
+set_input_delay {*}$fabric -max 2000 $fabric_inputs
+set_input_delay {*}$fabric -min 0 $fabric_inputs
+set_output_delay {*}$fabric -max 2000 $fabric_outputs
+set_output_delay {*}$fabric -min 0 $fabric_outputs

@@ -2,7 +2,9 @@
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# Replace each plain flop by its twin under the same name
+# Replace each plain flop by its twin under the same name, with SE on scan_en
+# SI stays unconnected until the chains are stitched. Sign-off's early run takes
+# an undriven SI for an unstitched chain, where a tie would pass for a finished one.
 set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -22,10 +24,6 @@ foreach inst [$block getInsts] {
     [$twin findITerm $pin] connect $net
   }
   [$twin findITerm SE] connect $scan_enable
-
-  # Loop the scan input back from the flop's own output until the chains are stitched.
-  # This costs no tie cell and puts the stitched chain's load on every QN already.
-  [$twin findITerm SI] connect [dict get $nets QN]
   incr swapped
 }
 puts "scan: $swapped flops swapped for their scan twins"
