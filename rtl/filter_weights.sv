@@ -22,6 +22,7 @@ module filter_weights #(
     PHASE_DIVIDE,
     PHASE_START,
     PHASE_SPREAD,
+    PHASE_TOTAL,
     PHASE_CLOSE
   } phase_t;
 
@@ -50,6 +51,9 @@ module filter_weights #(
           phase <= PHASE_SPREAD;
         end
         PHASE_SPREAD: begin
+          phase <= PHASE_TOTAL;
+        end
+        PHASE_TOTAL: begin
           phase <= PHASE_CLOSE;
         end
         PHASE_CLOSE: begin
@@ -106,17 +110,24 @@ module filter_weights #(
   logic [LANES-1:0][30:0] base_sum0;
   logic [LANES-1:0][30:0] base_sum2;
   logic [30:0]            total;
+  logic [30:0]            total_q;
   logic [15:0]            total_low;
   logic [14:0]            middle;
   logic [14:0]            middle_plus;
 
   assign total = base_sum0[0] + base_sum2[0];
 
+  // Register the total first, so that the add and the subtract take a clock each
+  always_ff @(posedge clk) begin
+    if (phase == PHASE_TOTAL)
+      total_q <= total;
+  end
+
   always_ff @(posedge clk) begin
     if (phase == PHASE_CLOSE) begin
-      total_low <= total[15:0];
-      middle <= 15'h4000 - total[30:16];
-      middle_plus <= 15'h4001 - total[30:16];
+      total_low <= total_q[15:0];
+      middle <= 15'h4000 - total_q[30:16];
+      middle_plus <= 15'h4001 - total_q[30:16];
     end
   end
 
