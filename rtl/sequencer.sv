@@ -257,6 +257,7 @@ module sequencer
   // Read levels
   typedef enum logic [2:0] {
     READ_IDLE,
+    READ_PREPARE,
     READ_SETUP,
     READ_AXI,
     READ_SWITCH,
@@ -290,6 +291,14 @@ module sequencer
   assign stride = wide ? 8'd128 : 8'd64;
   assign setup_half = level_width[14:1];
   assign setup_pitch = (level == 4'd0) ? job.src_pitch[19:5] : (wide ? (level_width + 15'd3) >> 2 : (level_width + 15'd7) >> 3);
+
+  // Register the pitch a clock ahead of setup, so that its add and the row address add take a clock each
+  logic [14:0] prepared_pitch;
+
+  always_ff @(posedge unit_clk) begin
+    if (read_state == READ_PREPARE)
+      prepared_pitch <= setup_pitch;
+  end
   assign setup_strips = (setup_half == 14'd0) ? 7'd1 : 7'((setup_half + 14'd255) >> 8);
   assign setup_write_strips = 7'((level_width + 15'd255) >> 8);
   assign setup_full_beats = {wide, ~wide, 5'd0, level_width[0]};
@@ -317,7 +326,7 @@ module sequencer
   always_ff @(posedge unit_clk) begin
     if (read_state == READ_SETUP) begin
       product <= '0;
-      multiplicand <= {12'd0, setup_pitch};
+      multiplicand <= {12'd0, prepared_pitch};
     end else if (multiplier != 15'd0) begin
       if (multiplier[0]) begin
         product <= product + multiplicand;
@@ -474,7 +483,7 @@ module sequencer
       read_state <= READ_IDLE;
       source_tail <= 1'b0;
     end else if (job_start) begin
-      read_state <= READ_SETUP;
+      read_state <= READ_PREPARE;
       source_tail <= 1'b0;
     end else if (!issuing) begin
       read_state <= READ_IDLE;
@@ -483,6 +492,10 @@ module sequencer
       end
     end else begin
       case (read_state)
+        READ_PREPARE: begin
+          read_state <= READ_SETUP;
+        end
+
         READ_SETUP: begin
           if (!setup_tail) begin
             read_state <= READ_AXI;
@@ -514,7 +527,7 @@ module sequencer
 
         READ_NEXT: begin
           if (multiplier == 15'd0) begin
-            read_state <= READ_SETUP;
+            read_state <= READ_PREPARE;
           end
         end
 
@@ -543,7 +556,7 @@ module sequencer
     end
 
     if (read_state == READ_SETUP) begin
-      level_pitch <= setup_pitch;
+      level_pitch <= prepared_pitch;
       level_strips <= setup_strips;
       level_full_beats <= setup_full_beats;
       level_last_beats <= setup_last_beats;
@@ -554,7 +567,7 @@ module sequencer
       row <= 14'd0;
       cursor <= level_base;
       beats_left <= (setup_strips == 7'd1) ? setup_last_beats : setup_full_beats;
-      row_next <= level_base + 35'(setup_pitch);
+      row_next <= level_base + 35'(prepared_pitch);
       strip_next <= level_base + 35'(stride);
       level_last_row <= 14'(level_height - 15'd1);
       level_last_strip <= setup_strips - 7'd1;

@@ -95,8 +95,9 @@ module write_back
   end
 
   // Level geometry
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     PLAN_IDLE,
+    PLAN_PREPARE,
     PLAN_SETUP,
     PLAN_RUN,
     PLAN_NEXT
@@ -120,6 +121,14 @@ module write_back
 
   assign full_beats = wide ? 7'd64 : 7'd32;
   assign setup_pitch = wide ? 13'((level_width + 15'd3) >> 2) : 13'((level_width + 15'd7) >> 3);
+
+  // Register the pitch a clock ahead of setup, so that its add and the row address add take a clock each
+  logic [12:0] prepared_pitch;
+
+  always_ff @(posedge unit_clk) begin
+    if (plan_state == PLAN_PREPARE)
+      prepared_pitch <= setup_pitch;
+  end
   assign setup_strips = 6'((level_width + 15'd255) >> 8);
   assign setup_last_texels = (level_width[7:0] == 8'd0) ? 9'd256 : {1'b0, level_width[7:0]};
   assign setup_last_beats = wide ? 7'((setup_last_texels + 9'd3) >> 2) : 7'((setup_last_texels + 9'd7) >> 3);
@@ -142,7 +151,7 @@ module write_back
   always_ff @(posedge unit_clk) begin
     if (plan_state == PLAN_SETUP) begin
       product <= '0;
-      multiplicand <= {13'd0, setup_pitch};
+      multiplicand <= {13'd0, prepared_pitch};
     end else if (multiplier != 15'd0) begin
       if (multiplier[0]) begin
         product <= product + multiplicand;
@@ -211,7 +220,7 @@ module write_back
       plan_state <= PLAN_IDLE;
       plan_valid <= 1'b0;
     end else if (job_start) begin
-      plan_state <= PLAN_SETUP;
+      plan_state <= PLAN_PREPARE;
       plan_valid <= 1'b0;
     end else if (job_abort | aborted) begin
       plan_state <= PLAN_IDLE;
@@ -221,6 +230,9 @@ module write_back
         plan_valid <= 1'b0;
       end
       case (plan_state)
+        PLAN_PREPARE: begin
+          plan_state <= PLAN_SETUP;
+        end
         PLAN_SETUP: begin
           plan_state <= PLAN_RUN;
         end
@@ -234,7 +246,7 @@ module write_back
         end
         PLAN_NEXT: begin
           if (multiplier == 15'd0) begin
-            plan_state <= PLAN_SETUP;
+            plan_state <= PLAN_PREPARE;
           end
         end
         default: begin
@@ -256,7 +268,7 @@ module write_back
     end
 
     if (plan_state == PLAN_SETUP) begin
-      level_pitch <= setup_pitch;
+      level_pitch <= prepared_pitch;
       level_strips <= setup_strips;
       level_last_beats <= setup_last_beats;
       level_tail <= (level_width <= 15'd32) & (level_height <= 15'd32);
@@ -265,7 +277,7 @@ module write_back
       row <= 15'd0;
       cursor <= level_base;
       beats_left <= (setup_strips == 6'd1) ? setup_last_beats : full_beats;
-      row_next <= level_base + 35'(setup_pitch);
+      row_next <= level_base + 35'(prepared_pitch);
       strip_next <= level_base + 35'(full_beats);
       level_last_row <= level_height - 15'd1;
       level_last_strip <= setup_strips - 6'd1;
