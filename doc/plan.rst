@@ -227,7 +227,7 @@ Data flow and units
      - AR port register and skid buffer, R input register and skid buffer
      - ``clk``
    * - ``fetch``
-     - beat framing, four unpackers (two for each lane)
+     - beat framing, two unpackers for each lane
      - ``clk``
    * - ``hfilter``
      - horizontal weights and ``4 * LANES`` filter channels
@@ -248,11 +248,48 @@ Data flow and units
      - four 256x64 SRAMs as one 256-bit word, one port, writes first
      - ``clk``
 
-At two lanes (``LANES = 2``) the engine takes four source texels a clock
-into the horizontal filter and writes one filtered texel a clock on average.
-The vertical filter works on two texels a clock half of the time, because
-the horizontal filter delivers one new half-width row every 128 clocks and
-each output row needs two of them.
+``LANES`` sets the texels that each filter makes in a clock. At one lane,
+the built size, the engine takes two source texels a clock into the
+horizontal filter and writes one filtered texel every two clocks on average.
+The vertical filter works on one texel a clock half of the time, because
+the horizontal filter delivers one new half-width row every 256 clocks and
+each output row needs two of them. At two lanes every rate doubles.
+
+Size
+~~~~
+
+The plan set ``LANES`` from the first full synthesis, within 1 to 2, to come
+nearest 50,000 placed cells. At two lanes the block synthesized to 164,968
+cells, with 54,713 in the horizontal and 53,748 in the vertical filter,
+because one exact three-tap FP16 channel takes about 7,000 cells (three
+11 x 15 bit multipliers and seven pipeline stages). The block is therefore
+built at one lane, which halves both filters, the unpackers and the
+encoders. The counts by unit and the decision are in the run record of the
+first full synthesis.
+
+Latencies
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Latency in clocks
+   * - ``unpack_texel``
+     - 2
+   * - ``filter_channel``
+     - 7
+   * - ``encode_texel``
+     - 3
+   * - write response to dependent read request, at the pins
+     - 3
+
+The filter channel has seven stages: partial products and a carry-save tree,
+the product adders, alignment and a 3:2 compression, the 58-bit add, the
+leading-zero count with a coarse shift, the fine shift, and rounding. The
+weight generator computes the reciprocal of an odd size with a serial
+divider in 30 clocks at the start of each pass, and needs 5 clocks for an
+even size or a size of 1.
 
 Streams between units
 ~~~~~~~~~~~~~~~~~~~~~
@@ -277,9 +314,10 @@ strip row into bursts of at most 16 beats that never cross a 4 KiB
 boundary.
 
 Beats arrive in order, from the AXI port or from the tail buffer. The R
-input register lies at the north edge, and its 256 bits fan out to four
-unpackers in the next stage. A 4-byte format gives two clocks of four texels
-for each beat and an 8-byte format one clock.
+input register lies at the north edge, and its 256 bits fan out to the
+``2 * LANES`` unpackers in the next stage (two at one lane). At one lane a
+4-byte format gives four clocks of two texels for each beat and an 8-byte
+format two clocks.
 
 Horizontal filter
 ~~~~~~~~~~~~~~~~~
