@@ -23,47 +23,52 @@ names the test or run that covers the case and its outcome so far.
      - high
      - ``rst_n`` is the AXI port's reset and is asserted with the
        interconnect's reset of the port. An error stop drains the port.
-     - bench: core reset in mid-traffic with the memory reset alongside,
-       then a full job; SLVERR in mid-burst with the drain checked at the pins
+     - bench runs ``core_reset`` (core reset with a write burst half sent,
+       memory reset alongside, then a full job) and ``axi_errors`` (SLVERR and
+       DECERR in mid-burst, drain checked at the pins): pass
    * - DR2
      - STATUS taken from a synchronized core busy misses a 1x1 job, reads a
        reset job as a success, and reads idle for several cycles after START.
      - high
      - A pending bit in the ``hclk`` domain, cleared by a four-phase
        completion that carries the error code and is sent for every job.
-     - bench: STATUS and a second START in each of the first six ``hclk``
-       cycles after START; 1x1 and rejected jobs raise ``irq``; ERROR 6
+     - bench run ``registers`` (STATUS and a second START in each of the first
+       six ``hclk`` cycles, 1x1 and rejected jobs raise ``irq``) and
+       ``core_reset`` (ERROR 6): pass
    * - DR3
      - ``hresetn`` just after START clears the descriptor before the core
        copies it, and the job runs with size 0.
      - high
      - START copies the descriptor into a launch register with no reset.
        Descriptor writes while busy get ERROR. The core checks the descriptor.
-     - bench: ``hresetn`` in each ``hclk`` cycle of the start handshake,
-       output bit-exact; descriptor write after START gets ERROR
+     - bench runs ``fabric_reset`` (``hresetn`` in each ``hclk`` cycle of the
+       start handshake, output bit-exact) and ``registers`` (descriptor writes
+       after START get ERROR): pass
    * - DR4
      - ``ahb_hreadyout`` low in reset, and a synchronizer on ``hresetn``
        drops the first AHB write after reset.
      - high
      - HREADYOUT is high in reset, and ``hresetn`` is the synchronous reset
        of the ``hclk`` domain.
-     - bench: AHB write and read in the first cycle after ``hresetn`` rises
+     - bench run ``fabric_reset`` (write and read in the first cycle after
+       ``hresetn`` rises): pass
    * - DR5
      - A synchronous reset lets an AXI handshake complete in the cycle in
        which ``rst_n`` falls, and gated registers are never reset.
      - high
      - The reset synchronizer's output gates every AXI VALID and READY.
        Clock gates are open in reset. Resets last at least three edges.
-     - bench: ``rst_n`` at a random phase in mid-traffic; gate simulation
-       from random starts; four-state reset simulation
+     - bench run ``core_reset`` (``rst_n`` at a random phase, no handshake at
+       the pins afterwards): pass. Gate simulation and the four-state reset
+       simulation are not run yet
    * - DR6
      - The first tail-sourced pass reads the tail while AXI beats of the
        previous pass are still arriving, and fetch interleaves them.
      - high
      - Fetch switches to the tail only after every AXI beat of the previous
        pass has returned.
-     - bench: 64x64 to 16x16 with a read latency of 200 cycles at the switch;
-       Murphi model of the tail overwrite
+     - bench run ``latency`` (64x64 to 16x16 with 220 cycles on every read):
+       pass; Murphi model of the tail overwrite: pass
    * - DR7
      - A wide short chain with long write latency has writes of two levels
        outstanding, and one count array compared against the newer level
@@ -71,20 +76,24 @@ names the test or run that covers the case and its outcome so far.
      - high
      - The scoreboard follows the oldest level with writes outstanding and
        never holds a read of a complete level.
-     - Murphi model of the scoreboard; bench: 256x16 with write latency 150
+     - Murphi model of the scoreboard: pass; bench run ``latency`` (256x16
+       with 150 cycles on every write response, 3 cycles from response to
+       read): pass
    * - DR8
      - A misaligned destination base puts rows part-way into a beat, and
        whole-word tail writes destroy neighbouring rows.
      - high
      - Every base and pitch is a multiple of 32 bytes, checked by the core.
-     - bench: misaligned base rejected; every format through the tail to 1x1
+     - bench runs ``registers`` (misaligned bases rejected) and ``formats``
+       (every format to 1x1 through the tail): pass
    * - DR9
      - A three-tap FP16 filter channel is about 2,200 cells, so two lanes
        synthesize to about 64,000 cells, not 40,000.
      - high
      - One channel is synthesized first, and LANES is set from the first
        full synthesis.
-     - run: filter channel synthesis; first full synthesis
+     - runs: filter channel synthesis; first full synthesis (164,968 cells
+       at two lanes, ``LANES`` set to 1)
    * - DR10
      - 880 SRAM inputs need 50 ps of hold at every corner, which costs 2,600
        to 4,400 buffers without the removed hold cells.
@@ -104,7 +113,8 @@ names the test or run that covers the case and its outcome so far.
      - high
      - Each AR, AW and W channel has an output register and a two-entry skid
        buffer loaded by its READY.
-     - bench: random READY on AR, AW and W with protocol assertions
+     - bench run ``stalls`` (random READY on AR, AW and W with protocol
+       assertions): pass
    * - DR13
      - ``rst_n`` falls after START but before the core acknowledges. The
        job completes as aborted, yet its request stays high through the reset
@@ -113,8 +123,9 @@ names the test or run that covers the case and its outcome so far.
      - While the core is in reset as seen from ``hclk``, the launch request is
        held low and BUSY reads 1. The minimum ``rst_n`` length covers the
        withdrawal of the request.
-     - bench: ``rst_n`` right after START and a START just after release; no
-       AW after release for the aborted job
+     - bench run ``core_reset`` (``rst_n`` right after START and a START in
+       each of the first cycles after release; no AW of the aborted job):
+       pass
    * - DR14
      - A job ends while ``hresetn`` alone is asserted. Its completion waits
        in the handshake and, after release, completes the next job early.
@@ -122,4 +133,5 @@ names the test or run that covers the case and its outcome so far.
      - Core busy stays high until the completion is acknowledged, the
        handshake is not cleared by ``hresetn``, and ``irq`` rises only after
        the synchronized busy has fallen.
-     - bench: job ending during ``hresetn``, then a START in the first cycle
+     - bench run ``fabric_reset`` (jobs ending at each offset within
+       ``hresetn``, then a START in the first cycle): pass
