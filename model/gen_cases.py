@@ -322,6 +322,7 @@ def cases():
         Case("rgba8_1024x4", rgba8, 1024, 4, "smooth",
              "throughput, two strips of 4-byte texels", placement=2),
         Case("rgba8_256x16", rgba8, 256, 16, "smooth", "wide short chain, tail switch at 32x2", placement=1),
+        Case("rgba8_8194x3", rgba8, 8194, 3, "noise", "17 strips in pass 0, strip counters past 16", placement=0),
         Case("rgba8_1x1", rgba8, 1, 1, "noise", "no pass, nothing written, ERROR 0", placement=0),
     ]
 
