@@ -7,6 +7,7 @@
     "rtl/axi_read.sv",
     "rtl/cdc.sv",
     "rtl/clock_gate.sv",
+    "rtl/credit_queue.sv",
     "rtl/encode.sv",
     "rtl/encode_texel.sv",
     "rtl/fetch.sv",

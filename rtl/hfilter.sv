@@ -94,6 +94,8 @@ module hfilter
   // next word brings its last third tap, and a last word with outputs of its
   // own is emitted alone a clock later.
   logic                    enable;
+  logic                    queue_room;
+  logic                    queue_empty;
   logic                    run;
   logic [TEXELS-1:0][63:0] group;
   logic [TEXELS-1:0]       group_mask;
@@ -108,7 +110,8 @@ module hfilter
   logic [LANES-1:0]        even_mask;
   logic [LANES-1:0]        own_mask;
 
-  assign enable = half_ready;
+  // The front end stops when the output queue has no credit left, and the filter channels never stop
+  assign enable = queue_room;
   assign run = enable & active & weights_valid;
   assign word_own = (TEXELS > 2) ? word_mask[2 % TEXELS] : 1'b0;
 
@@ -258,18 +261,20 @@ module hfilter
   assign source = {word_data[0], group};
 
   // Filter every lane and channel
+  logic [LANES-1:0][63:0] filtered_data;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     for (genvar channel = 0; channel < 4; channel++) begin : g_channel
       filter_channel u_filter_channel (
         .clk     (gated_clk),
-        .enable  (enable),
+        .enable  (1'b1),
         .tap0    (source[2 * lane][16 * channel +: 16]),
         .tap1    (source[2 * lane + 1][16 * channel +: 16]),
         .tap2    (source[2 * lane + 2][16 * channel +: 16]),
         .weight0 (weight0[lane]),
         .weight1 (weight1[lane]),
         .weight2 (weight2[lane]),
-        .result  (half_data[lane][16 * channel +: 16])
+        .result  (filtered_data[lane][16 * channel +: 16])
       );
     end
   end
@@ -282,22 +287,33 @@ module hfilter
   always_ff @(posedge gated_clk) begin
     if (flush)
       stage_valid <= '0;
-    else if (enable)
+    else
       stage_valid <= {stage_valid[FILTER_LATENCY-2:0], emit};
   end
 
   always_ff @(posedge gated_clk) begin
-    if (enable) begin
-      stage_mask <= {stage_mask[FILTER_LATENCY-2:0], emit_mask};
-      stage_last <= {stage_last[FILTER_LATENCY-2:0], emit_last};
-    end
+    stage_mask <= {stage_mask[FILTER_LATENCY-2:0], emit_mask};
+    stage_last <= {stage_last[FILTER_LATENCY-2:0], emit_last};
   end
 
-  assign half_valid = stage_valid[FILTER_LATENCY-1];
-  assign half_mask = stage_mask[FILTER_LATENCY-1];
-  assign half_last = stage_last[FILTER_LATENCY-1];
+  // Queue the filtered words for the line buffers
+  credit_queue #(
+    .WIDTH (64 * LANES + LANES + 1),
+    .DEPTH (FILTER_LATENCY + 3)
+  ) u_credit_queue (
+    .clk       (gated_clk),
+    .rst       (flush),
+    .issue     (emit),
+    .room      (queue_room),
+    .in_valid  (stage_valid[FILTER_LATENCY-1]),
+    .in_data   ({stage_last[FILTER_LATENCY-1], stage_mask[FILTER_LATENCY-1], filtered_data}),
+    .out_valid (half_valid),
+    .out_ready (half_ready),
+    .out_data  ({half_last, half_mask, half_data}),
+    .empty     (queue_empty)
+  );
 
-  assign busy = word_valid | (|stage_valid) | group_valid | weights_pending;
+  assign busy = word_valid | (|stage_valid) | group_valid | weights_pending | ~queue_empty;
   assign idle = ~active & ~busy;
 
 endmodule

@@ -78,11 +78,14 @@ module vfilter
 
   // Take a word when the weights of its row are ready
   logic enable;
+  logic queue_room;
+  logic queue_empty;
   logic weights_valid;
   logic take;
   logic row_end;
 
-  assign enable = texel_ready;
+  // The front end stops when the output queue has no credit left, and the filter channels never stop
+  assign enable = queue_room;
   assign take = enable & active & weights_valid & word_valid;
   assign word_ready = take;
   assign row_end = take & word_last;
@@ -190,18 +193,20 @@ module vfilter
   );
 
   // Filter every lane and channel
+  logic [LANES-1:0][63:0] filtered_data;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     for (genvar channel = 0; channel < 4; channel++) begin : g_channel
       filter_channel u_filter_channel (
         .clk     (gated_clk),
-        .enable  (enable),
+        .enable  (1'b1),
         .tap0    (word_data[0][lane][16 * channel +: 16]),
         .tap1    (word_data[1][lane][16 * channel +: 16]),
         .tap2    (word_data[2][lane][16 * channel +: 16]),
         .weight0 (weight0),
         .weight1 (weight1),
         .weight2 (weight2),
-        .result  (texel_data[lane][16 * channel +: 16])
+        .result  (filtered_data[lane][16 * channel +: 16])
       );
     end
   end
@@ -214,22 +219,33 @@ module vfilter
   always_ff @(posedge gated_clk) begin
     if (flush)
       stage_valid <= '0;
-    else if (enable)
+    else
       stage_valid <= {stage_valid[FILTER_LATENCY-2:0], take};
   end
 
   always_ff @(posedge gated_clk) begin
-    if (enable) begin
-      stage_mask <= {stage_mask[FILTER_LATENCY-2:0], word_mask};
-      stage_last <= {stage_last[FILTER_LATENCY-2:0], word_last};
-    end
+    stage_mask <= {stage_mask[FILTER_LATENCY-2:0], word_mask};
+    stage_last <= {stage_last[FILTER_LATENCY-2:0], word_last};
   end
 
-  assign texel_valid = stage_valid[FILTER_LATENCY-1];
-  assign texel_mask = stage_mask[FILTER_LATENCY-1];
-  assign texel_last = stage_last[FILTER_LATENCY-1];
+  // Queue the filtered words for the encoder
+  credit_queue #(
+    .WIDTH (64 * LANES + LANES + 1),
+    .DEPTH (FILTER_LATENCY + 3)
+  ) u_credit_queue (
+    .clk       (gated_clk),
+    .rst       (flush),
+    .issue     (take),
+    .room      (queue_room),
+    .in_valid  (stage_valid[FILTER_LATENCY-1]),
+    .in_data   ({stage_last[FILTER_LATENCY-1], stage_mask[FILTER_LATENCY-1], filtered_data}),
+    .out_valid (texel_valid),
+    .out_ready (texel_ready),
+    .out_data  ({texel_last, texel_mask, texel_data}),
+    .empty     (queue_empty)
+  );
 
-  assign busy = word_valid | (|stage_valid) | row_done | weights_pending;
+  assign busy = word_valid | (|stage_valid) | row_done | weights_pending | ~queue_empty;
   assign idle = ~active & ~busy;
 
 endmodule
