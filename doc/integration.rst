@@ -40,8 +40,9 @@ AXI4 manager port
 * Every burst is INCR of full 256-bit beats, at most 16 beats, and never
   crosses a 4 KiB boundary. AxSIZE, AxBURST, AxCACHE, AxPROT and AxLOCK are
   absent and take their AXI4 defaults.
-* The first W beat of a burst can reach the port before its AW, which AXI4
-  allows.
+* The W beats of a burst can reach the port before its AW, which AXI4
+  allows, but never those of the next burst. A burst starts only once every
+  earlier write address has been taken, so W leads AW by 16 beats at most.
 * Up to 16 read bursts can be outstanding.
 * Reads of a level that the engine has just written are issued only after
   the write responses of the rows they cover have returned. The

@@ -517,6 +517,7 @@ module write_back
   logic [34:0] aw_hold_address [2];
   logic [3:0]  aw_hold_length [2];
   logic        aw_port_free;
+  logic        aw_port_valid_next;
   logic        aw_hold_pop;
   logic        aw_hold_push;
 
@@ -524,6 +525,7 @@ module write_back
   assign aw_hold_pop = aw_port_free & (aw_hold_count != 2'd0);
   assign aw_hold_push = aw_push & ~(aw_port_free & (aw_hold_count == 2'd0));
   assign aw_hold_count_next = aw_hold_count + {1'b0, aw_hold_push} - {1'b0, aw_hold_pop};
+  assign aw_port_valid_next = aw_port_free ? (aw_hold_count != 2'd0) | aw_push : aw_port_valid;
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
@@ -535,7 +537,9 @@ module write_back
         aw_port_valid <= (aw_hold_count != 2'd0) | aw_push;
       end
       aw_hold_count <= aw_hold_count_next;
-      aw_room <= aw_hold_count_next != 2'd2;
+      // Start a burst only once every earlier write address has been taken, so that W never runs more than one
+      // burst ahead of AW, which interconnects that route W by AW need
+      aw_room <= (aw_hold_count_next == 2'd0) & ~aw_port_valid_next;
     end
   end
 
