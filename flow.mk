@@ -30,9 +30,10 @@ $(FLOW_BUILD)/1_synth.v: flow/synth.tcl flow/settings.tcl $(TECH_BUILD)/setup.tc
 	mkdir -p $(FLOW_LOGS)
 	set -o pipefail; yosys -c flow/synth.tcl 2>&1 | tee $(FLOW_LOGS)/1_synth.log
 
-$(FLOW_BUILD)/2_floorplan.odb: flow/floorplan.tcl flow/scan_swap.tcl flow/regions.tcl flow/macros.tcl flow/pins.tcl $(OPEN_SCRIPTS) $(SDC_FILES) $(FLOW_BUILD)/1_synth.v
+$(FLOW_BUILD)/2_floorplan.odb: flow/floorplan.tcl flow/check_shift.tcl flow/scan_swap.tcl flow/regions.tcl flow/macros.tcl flow/pins.tcl $(OPEN_SCRIPTS) $(SDC_FILES) $(FLOW_BUILD)/1_synth.v
 	mkdir -p $(FLOW_LOGS)
 	set -o pipefail; openroad -no_init -exit flow/floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/2_floorplan.log
+	set -o pipefail; openroad -no_init -exit flow/check_shift.tcl 2>&1 | tee $(FLOW_LOGS)/2_check_shift.log || { rm -f $@; exit 1; }
 
 $(FLOW_BUILD)/3_pdn.odb: flow/pdn.tcl $(OPEN_SCRIPTS) $(FLOW_BUILD)/2_floorplan.odb
 	set -o pipefail; openroad -no_init -exit flow/pdn.tcl 2>&1 | tee $(FLOW_LOGS)/3_pdn.log

@@ -22,7 +22,11 @@ read_slang --top $design --best-effort-hierarchy {*}$packages {*}$units
 hierarchy -check -top $design
 
 # Generic synthesis, one unit at a time
-synth -top $design -noabc
+# Adders get a Kogge-Stone carry tree in place of the default ripple chain, which
+# took one filter channel's 58-bit sum from 1.77 to 1.32 ns at SS for 1% more area.
+synth -top $design -noabc -run :fine
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+synth -top $design -noabc -run fine:
 opt_clean -purge
 
 # Name every flop after its register bit

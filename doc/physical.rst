@@ -1,0 +1,369 @@
+Tenrec-MIPGEN physical design
+=============================
+
+The block is a flat 4:1 rectangle that sits between the copy engine to the
+north and the texture unit to the south. Its twelve SRAM macros stand in one
+row along the south edge, the AXI port leaves through the north edge, and the
+fabric port, clocks, resets and scan enter on the west edge. This document
+derives the floorplan, the power grid, the clock plan and the timing budgets,
+and it tells you how to run the flow through placement and what it checks.
+
+Floorplan
+---------
+
+Core size
+~~~~~~~~~
+
+The core is sized for 52% utilization with the macros counted, from the cell
+area after the scan flops have replaced the plain flops. The height is
+rounded up to a multiple of 2.16 um and the width is four times the height.
+A step of 2.16 um is a whole number of rows (0.27 um), of M4 tracks
+(0.048 um) and of the 0.108 um grid that both the sites and the M3 tracks
+meet. The same 2.16 um is kept as the margin between core and die, so that
+rows, tracks and the macro pins line up from the die origin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells after the scan swap
+     - 20,918 um2
+   * - Macros (8 x 361.2 and 4 x 702.2 um2)
+     - 5,698 um2
+   * - Core at 52%
+     - 51,185 um2, so 113.1 um high
+   * - Core as built
+     - 457.92 x 114.48 um (52,423 um2, 50.8% at the floorplan)
+   * - Die
+     - 462.24 x 118.80 um
+
+The first estimate of the plan was a core of about 340 x 85 um for about
+9,300 um2 of cells. The RTL synthesizes to 2.2 times that area, so the core
+follows the area until the RTL is frozen. You then fix the size by setting
+``core_size`` in ``flow/settings.tcl``, and the floorplan no longer moves
+with small RTL changes.
+
+Macro row
+~~~~~~~~~
+
+All macros have their pins on their left edge, on M4. They stand in pairs:
+the west macro of a pair is mirrored (MY) and the east one is not (R0), so
+both pin edges face one 8 um channel. Neighbouring pairs abut on their back
+edges. Every macro is flush with the south core edge, whose height is a
+multiple of 0.048 um, so the macro pins lie on M4 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Instances (by master)
+     - Pair width
+   * - 1 to 4
+     - ``u_line_buffer`` slots 0 to 3, even (MY) and odd (R0), ``fakeram7_128x64``
+     - 2 x 16.72 + 8.0 = 41.44 um
+   * - 5 and 6
+     - ``u_tail_buffer`` words 0 and 1, 2 and 3, ``fakeram_256x64``
+     - 41.44 um
+
+The row is 248.64 um long. It starts at the east edge of the west column,
+the line buffer takes 165.76 um and the tail buffer 82.88 um. A channel
+holds the pins of two macros (138 or 139 signal pins each). After a 1 um
+keep-out on each side, 6 um of rows remain, which leaves room for the five
+hold buffers that each SRAM input may need (about 54 um2 against 130 um2 of
+rows beside a line buffer pair).
+
+Regions
+~~~~~~~
+
+Regions are not fenced. Their widths are derived from the cell area of their
+units at 55% local density, and the floorplan writes them to
+``build/mipgen/reports/regions.rpt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - Cells
+     - Free area
+     - Density
+   * - West column
+     - ``ahb_regs``, ``cdc``, ``reset_sync``, ``sequencer``
+     - 782 um2
+     - 1,422 um2 (12.42 um wide)
+     - 55%
+   * - Over the line buffer
+     - ``vfilter`` and ``encode`` to the west, ``hfilter`` to the east, ``line_buffer``
+     - 15,739 um2
+     - 15,748 um2
+     - 100%
+   * - East
+     - ``fetch``, ``axi_read``, ``write_back``, ``tail_buffer``
+     - 4,350 um2
+     - 28,965 um2 (196.86 um column)
+     - 15%
+
+The two filters are 13,130 um2 of cells, which at 55% would need a band
+about 145 um high over the line buffer, taller than the core. The placer
+therefore spreads ``hfilter`` east over the tail buffer, which the east
+region's low density allows.
+
+Pins
+~~~~
+
+Pins are placed on M4 (west edge) and M5 (north edge), at least two tracks
+apart. The core clock pin is placed at mid-height on the west edge, where
+its trunk starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Count
+     - Length
+   * - West
+     - ``ahb_*``, ``irq``, ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_*``
+     - 109
+     - 114.48 um
+   * - North, west part
+     - ``m_axi_ar*``, ``m_axi_aw*``, ``m_axi_b*``
+     - 104
+     - 178.2 um (core edge to the tail buffer)
+   * - North, east part
+     - ``m_axi_r*``, ``m_axi_w*``
+     - 552
+     - 279.7 um (tail buffer to core edge)
+
+At a pitch of 0.096 um the 552 read and write data pins need 53 um, so both
+north parts have room to spare.
+
+Power grid
+----------
+
+The grid carries VDD and VSS from the supply pins on M8 and M9 down to the
+M1 and M2 rails. M6 and M8 both run horizontally, so sparse M7 straps join
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - 0.54 um (rows)
+     - rails
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um
+     - straps
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+     - straps
+   * - M7
+     - vertical
+     - 0.544 um
+     - 21.6 um
+     - joins M6 to M8
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 21.6 um
+     - mesh, supply pins
+   * - M9
+     - vertical
+     - 1.6 um
+     - 21.6 um
+     - mesh, supply pins
+
+Each macro gets its own M5 straps at a 2.7 um pitch, joined to its M4 supply
+pins and to the M6 straps above. The vias from M6 to M7 use a cut pitch of
+0.078 um and those from M8 to M9 one of 0.114 um, because the generator's
+default arrays break the V6 and V8 spacing rules.
+
+The static drop must stay below 2.5% of 0.63 V (15.75 mV) on each rail. The
+macros draw 8 x 2 + 4 x 3 = 28 mW, which is 44 mA at 0.63 V. The platform
+gives M8 and M9 no resistance, so the set-up adds 8.4 and 8.9 mohm a square
+for them, and the drop itself is judged at sign-off.
+
+Clock plan
+----------
+
+The ``clk`` tree starts at the middle of the west edge and runs as a balanced
+trunk east along the middle of the core, so that both ends of the 458 um row
+see the same insertion delay. The SRAM clock pins hang on the register tree
+about 40 ps early, which gives the macros' 50 ps hold on their inputs a
+head start and saves hold buffers. The ``hclk`` tree stays in the west
+column, where all of its registers are. Clock wires are estimated on M5,
+whose 19 ohm/um is closer to the tree's real wires than the platform's
+average of 51 ohm/um. Clock buffers are LVT ``BUFx4`` to ``BUFx24``.
+
+Timing budgets
+--------------
+
+Every clock path is derated by 5% early and late, and the SRAM macros, which
+have only a typical view, by 10%. The budgets below are at the SS corner with
+these derates. Hold is met at FF as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Derivation
+   * - Register to register, ``clk``
+     - about 760 ps of logic
+     - 943 ps less 28 ps uncertainty, 25 ps setup and about 75 ps clock to QN, over 1.05
+   * - AXI input to register
+     - about 490 ps
+     - 943 ps less 400 ps outside, 28 ps and 25 ps
+   * - Register to AXI output
+     - about 390 ps
+     - 943 ps less 450 ps outside, 28 ps and 75 ps
+   * - SRAM read to register
+     - about 650 ps
+     - 943 ps less 240 ps clock to output (218 ps derated), 28 ps and 25 ps
+   * - Register to SRAM input
+     - about 790 ps
+     - 943 ps less 28 ps, 75 ps and 50 ps setup
+   * - AHB input to register
+     - about 915 ps
+     - 2,000 ps less 1,000 ps outside, 60 ps and 25 ps
+   * - Register to AHB output or ``irq``
+     - about 970 ps
+     - 2,000 ps less 900 ps outside, 60 ps and 75 ps
+   * - Crossing between ``clk`` and ``hclk``
+     - one destination period
+     - ``set_max_delay`` without clock latency, no hold check
+   * - ``rst_n`` to the reset synchronizer
+     - 943 ps
+     - ``set_max_delay`` without clock latency, no hold check
+
+At placement the clocks are still ideal. The target for this stage is a worst
+setup slack of -47 ps or better (5% of the period), which leaves the rest to
+timing repair after the tree is built.
+
+Constraints
+-----------
+
+The constraints are in ps and fF. Each mode has its own file, which sets its
+clocks, case analysis and derates, reads the drive, load, reset and crossing
+constraints that both modes share, and then sets its own port budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``constraints/func.sdc``
+     - ``clk`` at 943 ps, ``hclk`` at 2,000 ps, ``scan_en`` and ``scan_mode`` at 0, AXI and AHB budgets against the mean clock arrival, scan ports cut
+   * - ``constraints/shift.sdc``
+     - both clocks at 5,000 ps, ``scan_en`` and ``scan_mode`` at 1, chains 0 to 6 on ``clk`` and chain 7 on ``hclk`` at 2,000 ps each way
+   * - ``constraints/interface.sdc``
+     - drive and load of every port, ``rst_n``, crossings
+
+Running the flow
+----------------
+
+You run each stage with ``make`` from the top of the repository. Each stage
+reads the previous stage's database from ``build/mipgen`` and writes its own,
+with its log in ``build/mipgen/logs`` and its reports in
+``build/mipgen/reports``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Writes
+     - Does
+   * - ``tech``
+     - ``flow/make_tech.py``
+     - ``build/tech/setup.tcl``
+     - copies the platform's views, marks the don't-use cells, adds M8 and M9 RC
+   * - ``synth``
+     - ``flow/synth.tcl``
+     - ``1_synth.v``
+     - reads ``rtl/*.sv`` with ``read_slang``, maps each unit for delay at 943 ps, flattens with unit prefixes
+   * - ``floorplan``
+     - ``flow/floorplan.tcl``
+     - ``2_floorplan.odb``
+     - swaps flops for scan flops, sizes the core and regions, places macros, taps and pins
+   * - ``pdn``
+     - ``flow/pdn.tcl``
+     - ``3_pdn.odb``
+     - builds the grid and the macro straps
+   * - ``place``
+     - ``flow/place.tcl``
+     - ``4_place.odb``, ``4_place.png``
+     - buffers ports, places for timing, repairs design and setup, legalizes
+
+The cell lists in ``flow/cells`` give the don't-use patterns, the clock tree
+and hold buffers, the tie, tap, decap and filler cells and the scan twins.
+The set-up keeps LVT as the default flavour (flops, clock buffers, ties and
+fill) and allows SLVT for repair, up to 35% of the cells. Fractional drives,
+stand-alone latches and flops without a scan twin are marked don't-use, and
+so is ``DFFASRHQNx1``, which only ``reset_sync`` instantiates.
+
+Until the chains are stitched, each scan flop's SI is left unconnected. The
+flow counts these inputs and does not take them for unconstrained endpoints,
+and sign-off's early run takes an undriven SI for an unstitched chain, where a
+tie cell would pass for a finished one.
+
+Checks
+~~~~~~
+
+A stage stops with an error on any of the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Stages
+   * - An SDC name that matches nothing, in either mode
+     - floorplan, place
+   * - An unconstrained endpoint, an unclocked register, a loop, in function mode
+     - floorplan, place
+   * - A macro that is not fixed, lies off the core, overlaps another or is turned
+     - floorplan, place
+   * - A supply that does not reach every instance
+     - pdn (grid only), place
+   * - SLVT above 35% of the cells
+     - place
+
+Shift mode is read for its names only. With ``scan_en`` held at 1, OpenSTA
+passes no clock edge through the ICG cells, so the registers behind them look
+unclocked in that mode, and sign-off's early run judges its endpoints
+instead. Scan inputs that nothing drives yet are counted, not failed.
+
+``make check-floorplan`` holds the placed design to the floorplan and scan
+targets and ends with ``N passed, N failed``. ``make test-check-floorplan``
+turns a macro and moves a west pin to the south edge in a copy of the placed
+design, and passes only if the check then fails on both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - utilization
+     - cells and macros within 47% to 62% of the core
+   * - macro orientation
+     - 12 macros flush with the south edge, MY and R0 in pairs, 8 um channels, back edges abutting
+   * - macro keep-outs
+     - no cell within 1 um of a macro
+   * - pin sides
+     - AXI on the north edge, read and write data over the tail buffer and east, all else on the west edge
+   * - routing layers
+     - signals up to M7, supply pins on M8 and M9 only
+   * - scan chains
+     - every flop a scan flop, chains stitched (8 chains, one domain each)
