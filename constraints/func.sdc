@@ -42,7 +42,3 @@ set_input_delay {*}$fabric -max 1000 $ahb_inputs
 set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 900 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
-
-# Scan ports carry no function in this mode, and the chains are timed in shift mode
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]

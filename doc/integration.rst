@@ -28,9 +28,8 @@ Clocks and resets
 ``rst_n`` must never be asserted alone while the interconnect still holds
 transactions of this port, because AXI4 cannot recover a burst that is lost
 in flight. ``hresetn`` may be asserted alone at any time, and a running job
-goes on. ``hresetn`` is timed as an ``hclk`` input and feeds the response
-logic of the subordinate, so it must come from a flop of the fabric's reset
-synchronizer with no logic after it.
+goes on. ``hresetn`` is timed as an ``hclk`` input with the AHB-Lite input
+budget of 1.0 ns, and it reaches only flops inside the block.
 
 AXI4 manager port
 -----------------

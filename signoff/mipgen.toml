@@ -27,3 +27,16 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and function holds the test controls at 0"
+
+# The fabric reset is an hclk input on the AHB-Lite budget
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+
+# In shift mode every port is timed against its shift clock, at 2.0 ns each way
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
