@@ -324,6 +324,7 @@ def cases():
         Case("rgba8_256x16", rgba8, 256, 16, "smooth", "wide short chain, tail switch at 32x2", placement=1),
         Case("rgba8_8194x3", rgba8, 8194, 3, "noise", "17 strips in pass 0, strip counters past 16", placement=0),
         Case("rgba16f_560x5", rgba16f, 560, 5, "smooth", "a last strip of 24 outputs after a full one", placement=2),
+        Case("rgba8_544x3", rgba8, 544, 3, "noise", "a last strip of 16 outputs, strip count at 272 outputs", placement=3),
         Case("rgba8_1x1", rgba8, 1, 1, "noise", "no pass, nothing written, ERROR 0", placement=0),
     ]
 

@@ -1,6 +1,9 @@
 include = "signoff/mipgen.limits.toml"
 design = "design.json"
 
+# The block is large, so the mutant and equivalence proofs get three times the stock time
+patience = 3
+
 [files]
 synth = "build/mipgen/1_synth.v"
 odb = "build/mipgen/final.odb"
