@@ -29,3 +29,7 @@ signoff-quick:
 
 -include flow.mk
 -include model.mk
+
+# Landing checks, as .ci/run calls them
+ci:
+	bash scripts/ci.sh

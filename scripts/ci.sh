@@ -1,0 +1,33 @@
+#!/usr/bin/env bash
+# Landing checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+config=signoff/mipgen.toml
+passed=0
+failed=0
+
+# Run one check and count its outcome
+step() {
+  local name=$1
+  shift
+  echo "ci: $name"
+  if "$@"; then
+    echo "ci: $name passed"
+    passed=$((passed + 1))
+  else
+    echo "ci: $name FAILED"
+    failed=$((failed + 1))
+  fi
+}
+
+step "sign-off of lock, design, bench and mutants" \
+  signoff run $config --only lock,design,bench,mutants --out build/signoff/ci-function
+step "flow through placement" make place
+step "early sign-off on the placed design" \
+  signoff run $config --early build/mipgen/4_place.odb --out build/signoff/ci-early
+step "floorplan and scan targets" make check-floorplan
+step "floorplan check on a damaged design" make test-check-floorplan
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
