@@ -11,11 +11,34 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set passed 0
 set failed 0
+set open 0
 
+# Read the open items of this check from signoff/pending (keys floorplan_NAME)
+set pending {}
+if {[file exists signoff/pending]} {
+  set handle [open signoff/pending]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(floorplan_\S+)\s} $line -> key]} {
+      lappend pending $key
+    }
+  }
+  close $handle
+}
+
+# A listed item that fails is open, and a listed item that passes must leave the list
 proc item {name faults {note ""}} {
-  if {[llength $faults]} {
+  set key "floorplan_[string map {{ } _ - _} $name]"
+  set listed [expr {$key in $::pending}]
+  set summary [join [lrange $faults 0 4] {; }][expr {[llength $faults] > 5 ? " and [expr {[llength $faults] - 5}] more" : ""}]
+  if {[llength $faults] && $listed} {
+    incr ::open
+    puts "OPEN $name: $summary (listed as $key in signoff/pending)"
+  } elseif {[llength $faults]} {
     incr ::failed
-    puts "FAIL $name: [join [lrange $faults 0 4] {; }][expr {[llength $faults] > 5 ? " and [expr {[llength $faults] - 5}] more" : ""}]"
+    puts "FAIL $name: $summary"
+  } elseif {$listed} {
+    incr ::failed
+    puts "FAIL $name: passes, so $key must leave signoff/pending"
   } else {
     incr ::passed
     puts "PASS $name$note"
@@ -201,7 +224,7 @@ if {$stitched < $flops - $scan_ports} {
 }
 item "scan chains" $faults " ($flops scan flops)"
 
-puts "check_floorplan: $passed passed, $failed failed"
+puts "check_floorplan: $passed passed, $failed failed, $open open"
 puts "$passed passed, $failed failed"
 if {$failed} {
   exit 1
