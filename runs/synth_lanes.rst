@@ -74,6 +74,43 @@ both filters, the unpackers and the encoders, and the engine then consumes
 two source texels a clock. The locked throughput goal is per lane (1.9
 source texels a clock), so it is unchanged.
 
-The count at one lane is given by the placement record that follows this
-one. It is still about twice the planned 50,000 cells, because the
-arithmetic needs it, and no logic was removed to reach a size.
+One lane
+--------
+
+The synthesis of commit c574753, with the seven-stage filter channel, the
+credit queues of both filters and Kogge-Stone adders, holds 113,073 cells
+and 14,086 um2 at one lane. Placement (run place-03) brings this to 123,520
+cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells at one lane
+   * - ``vfilter``
+     - 34,396
+   * - ``hfilter``
+     - 34,271
+   * - ``write_back``
+     - 10,715
+   * - ``fetch``
+     - 8,447
+   * - ``line_buffer``
+     - 5,827
+   * - ``encode``
+     - 5,718
+   * - ``axi_read``
+     - 4,549
+   * - ``sequencer``
+     - 4,521
+   * - ``tail_buffer``
+     - 2,706
+   * - ``ahb_regs``, ``cdc``, top and reset synchronizer
+     - 1,923
+   * - total
+     - 113,073
+
+This is below the size bar of 150,000 synthesized cells, but it is about
+2.5 times the planned 50,000 placed cells and above the ceiling of 100,000
+that the limits name. The arithmetic needs it, and no logic was removed to
+reach a size.
