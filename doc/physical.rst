@@ -27,20 +27,20 @@ rows, tracks and the macro pins line up from the die origin.
 
    * - Figure
      - Value
-   * - Cells after the scan swap
-     - 20,918 um2
+   * - Cells after the scan swap (one lane)
+     - 14,433 um2
    * - Macros (8 x 361.2 and 4 x 702.2 um2)
      - 5,698 um2
    * - Core at 52%
-     - 51,185 um2, so 113.1 um high
+     - 38,714 um2, so 98.4 um high
    * - Core as built
-     - 457.92 x 114.48 um (52,423 um2, 50.8% at the floorplan)
+     - 397.44 x 99.36 um (39,490 um2, 51.0% at the floorplan)
    * - Die
-     - 462.24 x 118.80 um
+     - 401.76 x 103.68 um
 
 The first estimate of the plan was a core of about 340 x 85 um for about
-9,300 um2 of cells. The RTL synthesizes to 2.2 times that area, so the core
-follows the area until the RTL is frozen. You then fix the size by setting
+9,300 um2 of cells. At one lane the RTL synthesizes to 1.5 times that area,
+so the core follows the area until the RTL is frozen. You then fix the size by setting
 ``core_size`` in ``flow/settings.tcl``, and the floorplan no longer moves
 with small RTL changes.
 
@@ -90,24 +90,24 @@ units at 55% local density, and the floorplan writes them to
      - Density
    * - West column
      - ``ahb_regs``, ``cdc``, ``reset_sync``, ``sequencer``
-     - 782 um2
-     - 1,422 um2 (12.42 um wide)
+     - 839 um2
+     - 1,535 um2 (15.44 um wide)
      - 55%
    * - Over the line buffer
      - ``vfilter`` and ``encode`` to the west, ``hfilter`` to the east, ``line_buffer``
-     - 15,739 um2
-     - 15,748 um2
-     - 100%
+     - 9,815 um2
+     - 13,242 um2
+     - 74%
    * - East
      - ``fetch``, ``axi_read``, ``write_back``, ``tail_buffer``
-     - 4,350 um2
-     - 28,965 um2 (196.86 um column)
-     - 15%
+     - 3,731 um2
+     - 18,425 um2 (133.36 um column)
+     - 20%
 
-The two filters are 13,130 um2 of cells, which at 55% would need a band
-about 145 um high over the line buffer, taller than the core. The placer
-therefore spreads ``hfilter`` east over the tail buffer, which the east
-region's low density allows.
+The two filters alone are 8,198 um2 of cells. At 55% they would need a band
+about 90 um high over the line buffer, where the core leaves 76.8 um above the
+macros. The placer therefore spreads ``hfilter`` east over the tail buffer,
+which the east region's low density allows.
 
 Pins
 ~~~~
@@ -126,15 +126,15 @@ its trunk starts.
    * - West
      - ``ahb_*``, ``irq``, ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_*``
      - 109
-     - 114.48 um
+     - 99.36 um
    * - North, west part
      - ``m_axi_ar*``, ``m_axi_aw*``, ``m_axi_b*``
      - 104
-     - 178.2 um (core edge to the tail buffer)
+     - 181.2 um (core edge to the tail buffer)
    * - North, east part
      - ``m_axi_r*``, ``m_axi_w*``
      - 552
-     - 279.7 um (tail buffer to core edge)
+     - 216.2 um (tail buffer to core edge)
 
 At a pitch of 0.096 um the 552 read and write data pins need 53 um, so both
 north parts have room to spare.
@@ -199,7 +199,7 @@ Clock plan
 ----------
 
 The ``clk`` tree starts at the middle of the west edge and runs as a balanced
-trunk east along the middle of the core, so that both ends of the 458 um row
+trunk east along the middle of the core, so that both ends of the 397 um row
 see the same insertion delay. The SRAM clock pins hang on the register tree
 about 40 ps early, which gives the macros' 50 ps hold on their inputs a
 head start and saves hold buffers. The ``hclk`` tree stays in the west
@@ -293,7 +293,7 @@ with its log in ``build/mipgen/logs`` and its reports in
    * - ``synth``
      - ``flow/synth.tcl``
      - ``1_synth.v``
-     - reads ``rtl/*.sv`` with ``read_slang``, maps each unit for delay at 943 ps, flattens with unit prefixes
+     - reads ``rtl/*.sv`` with ``read_slang``, carries constants across units, maps adders to Kogge-Stone trees and each unit for delay at 943 ps, flattens with unit prefixes
    * - ``floorplan``
      - ``flow/floorplan.tcl``
      - ``2_floorplan.odb``
@@ -305,7 +305,14 @@ with its log in ``build/mipgen/logs`` and its reports in
    * - ``place``
      - ``flow/place.tcl``
      - ``4_place.odb``, ``4_place.png``
-     - buffers ports, places for timing, repairs design and setup, legalizes
+     - buffers ports and high-fanout nets, places for timing, repairs design and setup, legalizes
+
+The place stage frees ``scan_en`` and ``scan_mode`` from their case analysis
+while it buffers and repairs the design, and holds them at 0 again for timing
+repair. Otherwise the port buffer and the repair both skip them, and
+``scan_en`` drives all 14,771 flops from the pin. The pipeline enables, with
+up to 3,600 loads, are buffered before global placement, because the resizer
+stalled for over twenty minutes on them after it.
 
 The cell lists in ``flow/cells`` give the don't-use patterns, the clock tree
 and hold buffers, the tie, tap, decap and filler cells and the scan twins.

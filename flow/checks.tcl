@@ -144,6 +144,9 @@ proc stage_summary {stage} {
     cell_area_um2 [format %.1f $cell_area] \
     utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]] \
     slvt_pct [format %.1f [expr {$cells ? 100.0 * $slvt / $cells : 0}]]]
+  foreach {key check} {slew_violations max_slew cap_violations max_capacitance} {
+    dict set figures $key [sta::${check}_violation_count]
+  }
   dict set figures setup_target_ps $::setup_slack_target
   dict set figures setup_target [expr {[lindex $slacks 0] ne "none" && [lindex $slacks 0] < $::setup_slack_target ? "missed" : "met"}]
   set stream [open $::report_dir/${stage}_summary.txt w]

@@ -4,6 +4,11 @@ source flow/open.tcl
 read_constraints $sdc(func)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Free the test controls while the design is repaired
+# buffer_ports skips inputs held by case analysis, and repair then leaves their
+# nets alone, so scan_en would drive every flop unbuffered.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
 # Buffer the ports
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
@@ -18,6 +23,7 @@ global_placement -timing_driven -routability_driven -density $place_density -pad
 # Repair slew, load and fanout, then setup with ideal clocks
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 0 -repair_tns $repair_tns_percent -max_utilization 80
 
 # Legalize

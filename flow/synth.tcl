@@ -27,7 +27,9 @@ hierarchy -check -top $design
 synth -top $design -noabc -run :fine
 techmap -map +/techmap.v -map +/choices/kogge-stone.v
 synth -top $design -noabc -run fine:
-opt_clean -purge
+
+# Carry constants and unused ports across unit boundaries
+opt -hier -purge
 
 # Name every flop after its register bit
 splitnets

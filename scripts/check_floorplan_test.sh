@@ -28,6 +28,19 @@ CHECK_DB=$work/damaged.odb openroad -no_init -exit scripts/check_floorplan.tcl >
 status=$?
 grep -E '^(PASS|FAIL) ' "$work/check.log"
 
+# The flow's own macro check must stop on the same copy
+cat > "$work/flow_check.tcl" <<TCL
+source flow/settings.tcl
+source \$setup_script
+read_db $work/damaged.odb
+source flow/checks.tcl
+check_macros {R0 MY}
+TCL
+echo "test: running the flow's macro check on the damaged copy"
+openroad -no_init -exit "$work/flow_check.tcl" > "$work/flow_check.log" 2>&1
+flow_status=$?
+grep -E "illegal macros|check:" "$work/flow_check.log" | cut -c1-200
+
 passed=0
 failed=0
 expect() {
@@ -42,5 +55,6 @@ expect() {
 expect "check exits non-zero" '[ $status -ne 0 ]'
 expect "moved pin reported" 'grep -q "^FAIL pin sides:.*ahb_hsel is not on the west edge" "$work/check.log"'
 expect "turned macro reported" 'grep -q "^FAIL macro orientation:.*is R180" "$work/check.log"'
+expect "flow stops on the turned macro" '[ $flow_status -ne 0 ] && grep -q "is turned R180" "$work/flow_check.log"'
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
