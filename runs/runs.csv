@@ -1,3 +1,5 @@
 run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
 place-01,2026-12-25,42c4a18,place,-314.9,-364266.7,-17.6,-,-,23881.9,198374
 place-02,2026-12-25,20ddf32,place,-361.5,-164364.9,-20.6,-,-,14834.6,111695
+place-03,2026-12-25,c574753,place,-0.6,-0.6,-20.4,-,-,16059.9,123520
+place-04,2026-12-25,393fd1d,place,-15.9,-99.2,-20.8,-,-,15010.6,109020
