@@ -9,29 +9,29 @@ even sizes with a box and odd sizes with three-tap polyphase weights, and
 keeps levels of 32x32 and smaller on chip in a tail buffer. It is built in
 ASAP7 at 1.06 GHz as one flat block with twelve SRAM macros.
 
-![Placed layout](runs/place-03.png)
+![Placed layout](runs/place-04.png)
 
 The block is **not signed off**. It has been taken through placement; clock
 tree, routing, GDS and the whole sign-off run are the next stage of work.
 
 ## Targets and results
 
-Figures come from placement run place-03 (flow and RTL of commit c574753,
-reproduced exactly by a clean CI run) and from the bench on the RTL of that
-commit. At placement the clocks are ideal.
+Figures come from placement run place-04 (RTL of commit 30d146a, flow of
+commit 393fd1d) and from the bench on the same RTL. At placement the clocks
+are ideal.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Core clock at SS 0.63 V 100 C, 5% OCV, 28 ps | 943 ps | worst setup slack -0.6 ps after placement | place-03 |
-| Placed setup slack, stage target | -47 ps or better | -0.6 ps (TNS -0.6 ps) | place-03 |
-| Fabric clock | 2.0 ns | met at placement | place-03 |
-| Hold at FF | 0 ps or better | -20.4 ps with ideal clocks, not repaired yet | place-03 |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 28 ps | 943 ps | worst setup slack -15.9 ps after placement (TNS -99.2 ps) | place-04 |
+| Placed setup slack, stage target | -47 ps or better | -15.9 ps | place-04 |
+| Fabric clock | 2.0 ns | met at placement | place-04 |
+| Hold at FF | 0 ps or better | -20.8 ps with ideal clocks, not repaired yet | place-04 |
 | Source texels per clock per lane | 1.9 or more | 2.013 at one lane | bench run `workload` |
 | Write response to dependent read | 5 cycles or fewer | 3 cycles in every run | bench |
-| Outline | 4:1 | core 406.08 x 101.52 um | place-03 |
-| Starting utilization | 52% | 50.6% at the floorplan, 52.8% placed | place-03 |
-| Cells, planned about 50,000 | ceiling 100,000 | 113,073 synthesized, 123,520 placed, at one lane | place-03 |
-| SLVT share | 35% or less | 0.1% | place-03 |
+| Outline | 4:1 | core 397.44 x 99.36 um | place-04 |
+| Starting utilization | 52% | 51.0% at the floorplan, 52.4% placed | place-04 |
+| Cells, planned about 50,000 | ceiling 100,000 | 104,793 synthesized, 109,020 placed, at one lane | place-04 |
+| SLVT share | 35% or less | 0.0% | place-04 |
 | Clock tree, routing, IR drop, RC correlation, stage margins, DRC, LVS | | not run yet | |
 
 ## Using the repository
@@ -64,12 +64,14 @@ The test command that CI runs is `make ci`.
 - The block is placed, not routed: scan stitching, clock trees, timing
   repair after the tree, routing, GDS and the whole sign-off run are the
   next stage of the flow.
-- The placed cell count (123,520) is above the locked ceiling of 100,000
-  and about 2.5 times the planned 50,000. The filters alone are about
-  60,000 cells at one lane (see `runs/synth_lanes.rst`).
+- The placed cell count (109,020) is above the ceiling of 100,000 that
+  the limits name and about twice the planned 50,000. The filters alone are
+  about 60,000 cells at one lane (see `runs/synth_lanes.rst`).
 - Mutants: 25 of 30 caught against a bar of 26, listed in `signoff/pending`
   with the survivors.
 - The scan chains are not stitched, so the floorplan check holds that item
   open (`signoff/pending`).
-- Hold with ideal clocks misses by 20 ps at FF; it is repaired after the
-  clock tree.
+- Hold with ideal clocks misses by 21 ps at FF, into the tail buffer
+  macros; it is repaired after the clock tree.
+- The 30 failing setup endpoints of place-04 are all in the horizontal
+  filter's weight generator, to be closed by repair after the clock tree.
