@@ -114,6 +114,6 @@ The flow of commit 393fd1d carries constants across unit boundaries, which
 gives 104,793 synthesized and 109,020 placed cells (run place-04).
 
 This is below the size bar of 150,000 synthesized cells, but it is about
-2.5 times the planned 50,000 placed cells and above the ceiling of 100,000
+twice the planned 50,000 placed cells and above the ceiling of 100,000
 that the limits name. The arithmetic needs it, and no logic was removed to
 reach a size.
