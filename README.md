@@ -63,7 +63,8 @@ The test command that CI runs is `make ci`.
 
 - The block is placed, not routed: scan stitching, clock trees, timing
   repair after the tree, routing, GDS and the whole sign-off run are the
-  next stage of the flow.
+  next stage of the flow. That stage starts from `build/mipgen/4_place.odb`,
+  which `make place` rebuilds in about 12 minutes.
 - The placed cell count (109,020) is above the ceiling of 100,000 that
   the limits name and about twice the planned 50,000. The filters alone are
   about 60,000 cells at one lane (see `runs/synth_lanes.rst`).
