@@ -72,7 +72,10 @@
       "+test=registers",
       "+test=fabric_reset",
       "+test=core_reset",
-      "+test=both_resets"
+      "+test=both_resets",
+      "+test=stalls +seed=2",
+      "+test=core_reset +seed=2",
+      "+test=both_resets +seed=2 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/plan.rst",
