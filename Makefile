@@ -7,7 +7,7 @@ export TERM ?= xterm
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/mipgen.toml
 
-.PHONY: all ci cases tables unit signoff-quick signoff-early clean
+.PHONY: all ci cases tables unit signoff signoff-quick signoff-early clean
 
 all: place
 
@@ -27,8 +27,14 @@ unit:
 signoff-quick:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/quick
 
--include flow.mk
--include model.mk
+# Layout to GDS, the whole sign-off and the project's own checks (SIGNOFF_RECORD=1 records the run)
+signoff:
+	bash scripts/signoff.sh
+
+include flow.mk
+include model.mk
+-include signoff_checks.mk
+-include correlation.mk
 
 # Landing checks, as .ci/run calls them
 ci:

@@ -2,6 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
 VT_FLAVOURS ?= L SL
 PYTHON ?= python3
 
@@ -12,12 +13,28 @@ RTL_FILES := $(wildcard rtl/*.sv)
 OPEN_SCRIPTS := flow/settings.tcl flow/open.tcl flow/checks.tcl
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: tech synth floorplan pdn place check-floorplan test-check-floorplan record flow-clean
+# Content stamps
+# A stage is redone when the content of an input changes, not its date, so a
+# fresh checkout over a kept build folder redoes only what changed.
+STAMP_DIR := build/stamps
+stamp = $(addprefix $(STAMP_DIR)/,$(addsuffix .md5,$(1)))
+
+$(STAMP_DIR)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $* > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+
+$(call stamp,$(TECH_BUILD)/setup.tcl): $(TECH_BUILD)/setup.tcl
+
+.PHONY: FORCE
+FORCE:
+
+.PHONY: tech synth floorplan pdn place cts grt route eco final gds views check-floorplan test-check-floorplan record flow-clean
 
 # Technology set-up from the installed platform
 tech: $(TECH_BUILD)/setup.tcl
 
-$(TECH_BUILD)/setup.tcl: flow/make_tech.py $(wildcard flow/cells/*.txt)
+$(TECH_BUILD)/setup.tcl: $(call stamp,flow/make_tech.py $(wildcard flow/cells/*.txt))
 	$(PYTHON) flow/make_tech.py --platform $(PLATFORM_DIR) --cells flow/cells --vt $(VT_FLAVOURS) --out $(TECH_BUILD)
 
 # Stages, each saving its database
@@ -25,24 +42,65 @@ synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 pdn: $(FLOW_BUILD)/3_pdn.odb
 place: $(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/4_place.png
+cts: $(FLOW_BUILD)/5_cts.odb
+grt: $(FLOW_BUILD)/6_grt.odb
+route: $(FLOW_BUILD)/7_route.odb
+eco: $(FLOW_BUILD)/7_eco.odb
+final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.png
+gds: $(FLOW_BUILD)/final.gds
+views: $(FLOW_BUILD)/views/mipgen_slow.lib $(FLOW_BUILD)/views/mipgen_fast.lib
 
-$(FLOW_BUILD)/1_synth.v: flow/synth.tcl flow/settings.tcl $(TECH_BUILD)/setup.tcl $(RTL_FILES)
+$(FLOW_BUILD)/1_synth.v: $(call stamp,flow/synth.tcl flow/settings.tcl $(TECH_BUILD)/setup.tcl $(RTL_FILES))
 	mkdir -p $(FLOW_LOGS)
 	set -o pipefail; yosys -c flow/synth.tcl 2>&1 | tee $(FLOW_LOGS)/1_synth.log
 
-$(FLOW_BUILD)/2_floorplan.odb: flow/floorplan.tcl flow/check_shift.tcl flow/scan_swap.tcl flow/regions.tcl flow/macros.tcl flow/pins.tcl $(OPEN_SCRIPTS) $(SDC_FILES) $(FLOW_BUILD)/1_synth.v
+$(FLOW_BUILD)/2_floorplan.odb: $(call stamp,flow/floorplan.tcl flow/check_shift.tcl flow/scan_swap.tcl flow/regions.tcl flow/macros.tcl flow/pins.tcl $(OPEN_SCRIPTS) $(SDC_FILES)) $(FLOW_BUILD)/1_synth.v
 	mkdir -p $(FLOW_LOGS)
 	set -o pipefail; openroad -no_init -exit flow/floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/2_floorplan.log
 	set -o pipefail; openroad -no_init -exit flow/check_shift.tcl 2>&1 | tee $(FLOW_LOGS)/2_check_shift.log || { rm -f $@; exit 1; }
 
-$(FLOW_BUILD)/3_pdn.odb: flow/pdn.tcl $(OPEN_SCRIPTS) $(FLOW_BUILD)/2_floorplan.odb
+$(FLOW_BUILD)/3_pdn.odb: $(call stamp,flow/pdn.tcl $(OPEN_SCRIPTS)) $(FLOW_BUILD)/2_floorplan.odb
 	set -o pipefail; openroad -no_init -exit flow/pdn.tcl 2>&1 | tee $(FLOW_LOGS)/3_pdn.log
 
-$(FLOW_BUILD)/4_place.odb: flow/place.tcl $(OPEN_SCRIPTS) $(SDC_FILES) $(FLOW_BUILD)/3_pdn.odb
+$(FLOW_BUILD)/4_place.odb: $(call stamp,flow/place.tcl flow/scan_stitch.tcl $(OPEN_SCRIPTS) $(SDC_FILES)) $(FLOW_BUILD)/3_pdn.odb
 	set -o pipefail; openroad -no_init -exit flow/place.tcl 2>&1 | tee $(FLOW_LOGS)/4_place.log
 
-$(FLOW_BUILD)/4_place.png: flow/image.tcl $(FLOW_BUILD)/4_place.odb
-	set -o pipefail; QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl 2>&1 | tee $(FLOW_LOGS)/4_place_image.log
+$(FLOW_BUILD)/5_1_tree.odb: $(call stamp,flow/cts.tcl flow/macro_clocks.tcl $(OPEN_SCRIPTS) $(SDC_FILES)) $(FLOW_BUILD)/4_place.odb
+	set -o pipefail; openroad -no_init -exit flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_tree.log
+
+$(FLOW_BUILD)/5_cts.odb: $(call stamp,flow/cts_repair.tcl $(OPEN_SCRIPTS) $(SDC_FILES)) $(FLOW_BUILD)/5_1_tree.odb
+	set -o pipefail; openroad -no_init -exit flow/cts_repair.tcl 2>&1 | tee $(FLOW_LOGS)/5_cts.log
+
+$(FLOW_BUILD)/6_grt.odb: $(call stamp,flow/grt.tcl $(OPEN_SCRIPTS) $(SDC_FILES)) $(FLOW_BUILD)/5_cts.odb
+	set -o pipefail; openroad -no_init -exit flow/grt.tcl 2>&1 | tee $(FLOW_LOGS)/6_grt.log
+
+$(FLOW_BUILD)/7_route.odb: $(call stamp,flow/route.tcl $(OPEN_SCRIPTS) $(SDC_FILES)) $(FLOW_BUILD)/6_grt.odb
+	set -o pipefail; openroad -no_init -exit flow/route.tcl 2>&1 | tee $(FLOW_LOGS)/7_route.log
+
+$(FLOW_BUILD)/7_eco.odb: $(call stamp,flow/eco.tcl $(OPEN_SCRIPTS) $(SDC_FILES)) $(FLOW_BUILD)/7_route.odb
+	set -o pipefail; openroad -no_init -exit flow/eco.tcl 2>&1 | tee $(FLOW_LOGS)/7_eco.log
+
+$(FLOW_BUILD)/final.odb: $(call stamp,flow/finish.tcl $(OPEN_SCRIPTS) $(SDC_FILES)) $(FLOW_BUILD)/7_eco.odb
+	set -o pipefail; openroad -no_init -exit flow/finish.tcl 2>&1 | tee $(FLOW_LOGS)/8_finish.log
+
+# Stream the layout with the cells' own GDS; the SRAM macros have none and stay abstract
+$(TECH_BUILD)/klayout.lyt: $(call stamp,$(TECH_BUILD)/setup.tcl)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(abspath $(TECH_BUILD))/lef/asap7_tech_*.lef $(abspath $(TECH_BUILD))/lef/asap7sc7p5t_*.lef $(abspath $(TECH_BUILD))/lef/fakeram*.lef --reference-dir $(abspath $(FLOW_BUILD))
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(TECH_BUILD)/klayout.lyt
+	set -o pipefail; GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=mipgen -rd in_def=$(abspath $(FLOW_BUILD)/final.def) \
+	  -rd in_files="$(addprefix $(PLATFORM_DIR)/gds/asap7sc7p5t_28_,$(addsuffix _220121a.gds,$(VT_FLAVOURS)))" -rd seal_file= \
+	  -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(TECH_BUILD)/klayout.lyt) -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_LOGS)/9_gds.log
+
+# Hand-off views, a session for each corner
+$(FLOW_BUILD)/views/mipgen_%.lib: $(call stamp,flow/views.tcl $(OPEN_SCRIPTS) $(SDC_FILES)) $(FLOW_BUILD)/final.odb
+	set -o pipefail; VIEW_CORNER=$* openroad -no_init -exit flow/views.tcl 2>&1 | tee $(FLOW_LOGS)/views_$*.log
+
+# Layout pictures
+$(FLOW_BUILD)/%.png: $(call stamp,flow/image.tcl) $(FLOW_BUILD)/%.odb
+	set -o pipefail; IMAGE_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl 2>&1 | tee $(FLOW_LOGS)/$*_image.log
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_BUILD)/4_place.odb

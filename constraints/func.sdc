@@ -42,3 +42,18 @@ set_input_delay {*}$fabric -max 1000 $ahb_inputs
 set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 900 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
+
+# Scan ports
+# The chains hold still in this mode, so their ports carry no function. They
+# are timed on the port budgets of their chain's clock all the same, so that
+# no endpoint is left unconstrained.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core -max 400 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max 450 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_input_delay {*}$fabric -max 1000 [get_ports {scan_in[7]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$fabric -max 900 [get_ports {scan_out[7]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]

@@ -171,3 +171,14 @@ proc design_area {} {
   }
   return $area
 }
+
+# Count the markers in a detailed-route report
+proc count_route_violations {report} {
+  if {![file exists $report]} {
+    error "$report is missing"
+  }
+  set stream [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
+}

@@ -20,6 +20,9 @@ repair_design -pre_placement
 # Timing-driven global placement
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
+# Stitch the scan chains by location, ahead of repair so that their nets are buffered too
+source flow/scan_stitch.tcl
+
 # Repair slew, load and fanout, then setup with ideal clocks
 estimate_parasitics -placement
 repair_design

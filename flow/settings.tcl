@@ -34,6 +34,7 @@ set mesh_pitch 21.6
 
 # Placement
 set place_density 0.60
+set scan_column_width 5.4
 set repair_tns_percent 20
 set setup_slack_target -47
 set slvt_share_limit 0.35

@@ -47,10 +47,10 @@ foreach lib $map_libs {
 abc -D $clock_period {*}$liberty_args
 opt_clean
 
-# Tie constants and split port buses
+# Tie constants
+# Port buses stay whole, so that the netlist keeps the RTL's ports.
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 setundef -zero
-splitnets -ports
 
 # Flatten, keeping the unit prefix on every name
 yosys rename -enumerate -pattern _c%_ t:*

@@ -190,39 +190,134 @@ foreach net [$block getNets] {
     incr routed
   }
 }
+set note " (signals M2 to $top_signal, supplies on M8 and M9)"
 if {$routed} {
-  lappend faults "$routed signal nets are routed, and their wires are not judged here yet"
+  append note ", the wires of $routed routed signal nets left to sign-off's routing check"
 }
-item "routing layers" $faults " (signals M2 to $top_signal, supplies on M8 and M9)"
+item "routing layers" $faults $note
+
+# Vt mix: SLVT at most 35% of the cells, taps and fill aside
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getName] eq $tap_cell || [$master getName] in $filler_cells} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set share [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
+set faults {}
+if {$share > 100.0 * $slvt_share_limit} {
+  lappend faults [format "SLVT is %.1f%% of %d cells" $share $cells]
+}
+item "SLVT share" $faults [format " (%.1f%% of %d cells)" $share $cells]
 
 # Scan: every flop a scan flop, chains stitched, one domain per chain
+# A scan input is followed back through buffers and inverters to the flop or
+# port that drives it, and each clock pin back through the tree to its port.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc scan_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return [list none ""]
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm SI] ne "NULL"} {
+      return [list flop $inst]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return [list cell [$inst getName]]
+    }
+    set net [$input getNet]
+  }
+  return [list none ""]
+}
+
+proc clock_port {net} {
+  global clock_ports
+  if {[info exists clock_ports($net)]} {
+    return $clock_ports($net)
+  }
+  set port ""
+  foreach bterm [$net getBTerms] {
+    set port [$bterm getName]
+  }
+  set driver [driver_of $net]
+  if {$port eq "" && $driver ne ""} {
+    set inst [$driver getInst]
+    foreach pin {CLK A} {
+      set input [$inst findITerm $pin]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set port [clock_port [$input getNet]]
+        break
+      }
+    }
+  }
+  set clock_ports($net) $port
+  return $port
+}
+
 set faults {}
 set flops 0
-set stitched 0
+set heads {}
+set crossings 0
+set loose 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[dict exists $scan_twins $master]} {
     lappend faults "[$inst getName] is a plain flop"
   } elseif {[string match DFFASRHQNx1_* $master] && ![string match u_reset_sync.* [$inst getName]]} {
     lappend faults "[$inst getName] is an asynchronous flop outside reset_sync"
-  } elseif {[string match SDF* $master]} {
+  } elseif {[$inst findITerm SI] ne "NULL"} {
     incr flops
-    set driver [[$inst findITerm SI] getNet]
-    if {$driver ne "NULL"} {
-      foreach iterm [$driver getITerms] {
-        if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "QN" && [$iterm getInst] ne $inst} {
-          incr stitched
-          break
+    set net [[$inst findITerm SI] getNet]
+    set source [expr {$net eq "NULL" ? {none ""} : [scan_source $net]}]
+    switch [lindex $source 0] {
+      flop {
+        set domain [clock_port [[$inst findITerm CLK] getNet]]
+        set previous [clock_port [[[lindex $source 1] findITerm CLK] getNet]]
+        if {$domain ne $previous} {
+          incr crossings
         }
+      }
+      port {
+        lappend heads [lindex $source 1]
+      }
+      default {
+        incr loose
       }
     }
   }
 }
-set scan_ports [llength [lsearch -all [lmap bterm [$block getBTerms] { $bterm getName }] {scan_in*}]]
-if {$stitched < $flops - $scan_ports} {
-  lappend faults "chains not stitched: $stitched of $flops scan inputs come from a flop, so count and domain of the 8 chains are not judged"
+if {$loose} {
+  lappend faults "$loose of $flops scan inputs come from no flop or scan port, so the chains are not stitched"
 }
-item "scan chains" $faults " ($flops scan flops)"
+if {$crossings} {
+  lappend faults "$crossings links join flops of different clocks"
+}
+if {[llength $heads] != 8 || [llength [lsort -unique $heads]] != 8} {
+  lappend faults "[llength [lsort -unique $heads]] scan inputs start chains, not 8"
+}
+item "scan chains" $faults " ($flops scan flops in [llength $heads] chains)"
 
 puts "check_floorplan: $passed passed, $failed failed, $open open"
 puts "$passed passed, $failed failed"

@@ -5,7 +5,7 @@ placed=build/mipgen/4_place.odb
 work=build/mipgen/check_test
 mkdir -p "$work"
 
-# Turn the first macro, and move a west pin to the south edge
+# Turn the first macro, move a west pin to the south edge, and cut one chain
 cat > "$work/damage.tcl" <<TCL
 read_db $placed
 set block [ord::get_db_block]
@@ -18,6 +18,12 @@ foreach inst [\$block getInsts] {
   }
 }
 place_pin -pin_name ahb_hsel -layer M5 -location {100 0} -force_to_die_boundary
+foreach inst [\$block getInsts] {
+  if {[\$inst findITerm SI] ne "NULL" && [[\$inst findITerm SI] getNet] ne "NULL"} {
+    [\$inst findITerm SI] disconnect
+    break
+  }
+}
 write_db $work/damaged.odb
 TCL
 echo "test: damaging a copy of $placed"
@@ -54,6 +60,7 @@ expect() {
 }
 expect "check exits non-zero" '[ $status -ne 0 ]'
 expect "moved pin reported" 'grep -q "^FAIL pin sides:.*ahb_hsel is not on the west edge" "$work/check.log"'
+expect "cut chain reported" 'grep -q "^FAIL scan chains:.*come from no flop or scan port" "$work/check.log"'
 expect "turned macro reported" 'grep -q "^FAIL macro orientation:.*is R180" "$work/check.log"'
 expect "flow stops on the turned macro" '[ $flow_status -ne 0 ] && grep -q "is turned R180" "$work/flow_check.log"'
 echo "$passed passed, $failed failed"

@@ -1,0 +1,52 @@
+# Mipgen repair after the clock tree
+# A new session reads the constraints once the tree is built, so that port
+# budgets count from it. Reading them again in the tree's own session crashed
+# OpenSTA after the macro clock pins had been moved.
+set stage_input build/mipgen/5_1_tree.odb
+source flow/open.tcl
+set ::clock_tree_built 1
+read_constraints $sdc(func)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+estimate_parasitics -placement
+report_clock_skew > $report_dir/cts_skew.rpt
+
+# Repair settings
+set setup_margin 10
+set hold_margin 15
+
+# Free the test controls, so that shift paths get hold repair too
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
+# Repair the tree's loads, then setup and hold
+repair_design
+set cells_before [llength [$block getInsts]]
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_utilization 80
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -max_utilization 80
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# Legalize
+detailed_placement
+improve_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Checks
+global_connect
+check_constraints $report_dir/cts_check_setup.rpt
+check_macros {R0 MY}
+check_supplies {VDD VSS}
+
+# Reports
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -format full_clock_expanded > $report_dir/cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -format full_clock_expanded -scenes fast > $report_dir/cts_hold.rpt
+report_clock_skew >> $report_dir/cts_skew.rpt
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
+puts "cts: [expr {[llength [$block getInsts]] - $cells_before}] cells added by setup and hold repair"
+write_db $build_dir/5_cts.odb
+puts "cts: wrote $build_dir/5_cts.odb"
+stage_summary cts

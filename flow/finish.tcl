@@ -1,0 +1,31 @@
+# Mipgen finish
+set stage_input build/mipgen/7_eco.odb
+source flow/open.tcl
+set ::clock_tree_built 1
+read_constraints $sdc(func)
+
+# Fill the rows
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+check_supplies {VDD VSS}
+
+# Write the layout before extraction, which drops the router's patches
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+write_verilog -include_pwr_gnd $build_dir/final_pg.v
+write_sdc -no_timestamp $build_dir/final.sdc
+puts "finish: wrote $build_dir/final.odb, final.def and final.v"
+
+# Time the layout on its extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build_dir/final.spef
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -format full_clock_expanded > $report_dir/final_setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -format full_clock_expanded -scenes fast > $report_dir/final_hold.rpt
+report_clock_skew > $report_dir/final_skew.rpt
+report_tns
+report_wns
+report_design_area
+stage_summary final

@@ -1,0 +1,35 @@
+# Mipgen detailed route
+set stage_input build/mipgen/6_grt.odb
+source flow/open.tcl
+set ::clock_tree_built 1
+read_constraints $sdc(func)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+lassign [split $signal_layers -] bottom_layer top_layer
+
+# Route
+detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/route_maze.log \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
+
+# Checks
+check_antennas -report_file $report_dir/route_antennas.rpt
+global_connect
+check_supplies {VDD VSS}
+set violations [count_route_violations $report_dir/route_drc.rpt]
+puts "route: $violations violations left by the router"
+
+write_db $build_dir/7_route.odb
+puts "route: wrote $build_dir/7_route.odb"
+
+# Extract after the database is written, since extraction drops the router's patches
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build_dir/7_route.spef
+
+# Reports
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -format full_clock_expanded > $report_dir/route_setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -format full_clock_expanded -scenes fast > $report_dir/route_hold.rpt
+report_tns
+report_wns
+report_design_area
+stage_summary route
