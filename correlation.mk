@@ -1,0 +1,31 @@
+# RC correlation and stage margins, on the final layout and its sign-off
+
+PYTHON ?= python3
+RC_SIGNOFF ?= build/signoff/mipgen
+RC_WORK ?= build/mipgen/rc_correlation
+RC_THREADS ?= 4
+CORRELATION_LOGS ?= build/mipgen/logs
+# Earlier run folders for the drift table, each kept with 'make stage-drift DRIFT_KEEP=folder'
+DRIFT_RUNS ?=
+DRIFT_KEEP ?=
+
+.PHONY: rc-correlation stage-drift test-rc-correlation test-stage-drift
+
+# Flow wire RC and global-route slack against sign-off's extraction
+rc-correlation:
+	mkdir -p $(CORRELATION_LOGS)
+	set -o pipefail; $(PYTHON) scripts/rc_correlation/rc_correlation.py --signoff $(RC_SIGNOFF) --work $(RC_WORK) \
+	  --threads $(RC_THREADS) --write-layer-rc scripts/rc_correlation/layer_rc.tcl 2>&1 | tee $(CORRELATION_LOGS)/rc_correlation.log
+
+# Each stage's margin against its slack drift to sign-off
+stage-drift:
+	mkdir -p $(CORRELATION_LOGS)
+	set -o pipefail; $(PYTHON) scripts/stage_drift/stage_drift.py --signoff $(RC_SIGNOFF)/report.json \
+	  $(if $(DRIFT_KEEP),--keep $(DRIFT_KEEP)) $(DRIFT_RUNS) 2>&1 | tee $(CORRELATION_LOGS)/stage_drift.log
+
+# The checks must fail on bad inputs
+test-rc-correlation:
+	$(PYTHON) scripts/rc_correlation/test_rc_correlation.py --signoff $(RC_SIGNOFF) --tables $(RC_WORK)
+
+test-stage-drift:
+	bash scripts/stage_drift/test_stage_drift.sh

@@ -1,0 +1,91 @@
+# RC correlation
+
+The flow times the block on wire RC that it estimates from the per-layer
+values of `build/tech/rc.tcl`, first on placement and then on global routes.
+This check holds those estimates against sign-off's own extraction of the
+final layout. It reads what a full sign-off run leaves in
+`build/signoff/mipgen` and judges two figures.
+
+| Figure | Limit |
+| --- | --- |
+| Total wire capacitance of the signal and clock nets on each of M2 to M7 | estimate within 5% of extraction |
+| Setup slack of the 500 worst endpoints of sign-off's timing (mode `func`, corner SS) | 95% of them within 25 ps |
+
+## Running it
+
+Run `make signoff` (or at least the full `signoff run signoff/mipgen.toml`)
+first, then `make rc-correlation`. The target ends with `rc_correlation: PASS`
+or `rc_correlation: FAIL` and fails with the check. A missing sign-off file
+or a session that crashes is a failure too. The report is
+`build/mipgen/reports/rc_correlation.rpt`, and the sessions' tables and logs
+are in `build/mipgen/rc_correlation`. The three sessions run side by side on 4
+threads between them.
+
+The check takes these files from the sign-off run.
+
+| File | Use |
+| --- | --- |
+| `layout/final.odb` | the layout that sign-off extracted, with its net names |
+| `parasitics/SS.spef` | sign-off's extraction (TT and FF hold the same, since ASAP7 has one rule set) |
+| `parasitics/SS.tcl` | the rules file and cut resistances of that extraction |
+| `timing/func/SS/sta.tsv` | sign-off's slack at every endpoint |
+| `timing/func/SS/sta.tcl` | the Liberty files that sign-off timed with |
+
+## Capacitance by layer
+
+The estimate of a layer is its routed length times the flow's capacitance
+per micron for that layer, which is how OpenROAD estimates a routed net.
+The length is the centre-line length of the drawn segments, the measure of
+sign-off's routing figures, so via landing pads count as no length.
+
+Sign-off's SPEF cannot be split by layer, because the extractor merges
+segments up to 50 ohm and a merged segment can span two layers. The check
+therefore extracts the same layout again with the same rules and cut
+resistances, but with merging off (`-max_res 0 -no_merge_via_res`). Each
+segment is then exactly one wire shape, and its capacitance (ground plus
+coupling, the coupling counted on both nets as in the SPEF totals) is booked
+to that shape's layer. Merging changes how wires are cut, not what they
+hold, so the split must give every net sign-off's total. The check fails
+unless the summed capacitance is within 0.1% of sign-off's and no net is off
+by more than both 5% and 0.05 fF. On a routed 8,000-cell window of the
+placed design, the total agreed to 0.001% and every segment's end point lay
+on the shape that its capacitance was booked to.
+
+The report also gives the extracted resistance per micron of each layer,
+and `make rc-correlation` writes the corrected values to
+`scripts/rc_correlation/layer_rc.tcl`. That file holds only `set_layer_rc`
+lines, so you can source it after `rc.tcl` to try them. The flow does not
+read it.
+
+## Slack
+
+The estimate is the final netlist, routed again by the global router with
+the global-route stage's layer adjustment (read from `flow/grt.tcl`) and
+timed with `estimate_parasitics -global_routing`. The detailed routes are
+dropped in that session, because the global router leaves pins unreached on
+a net that already holds wires. The extracted figure is sign-off's own slack
+from `sta.tsv`.
+
+Both sessions read the Liberty files that sign-off used and the function
+mode as sign-off reads it, with `::clock_tree_built` set, propagated
+clocks, on-chip variation and recovery and gating checks. A second session
+times sign-off's SPEF in the same way. It must give sign-off's slack within
+1 ps on every one of the 500 endpoints, or the comparison is not trusted and
+the check fails. Endpoints are the worst setup check of each pin on the max
+side (setup, recovery, gating and output checks), as in sign-off's setup
+figure.
+
+## Testing
+
+`make test-rc-correlation` reuses the tables of the last `make rc-correlation`
+and runs the check on changed copies of them.
+
+| Case | Expected |
+| --- | --- |
+| layer RC taken from the extraction itself, and M3 4% high | pass |
+| M3 capacitance 10% high, M5 10% low | fail on that layer |
+| split extraction 2% low on every net | fail, split does not reproduce sign-off |
+| estimate equal to extraction, 4% of the endpoints 30 ps off | pass |
+| 6% of the endpoints 30 ps off | fail |
+| own session 2 ps from sign-off | fail |
+| no sign-off run | fail, cannot run |
