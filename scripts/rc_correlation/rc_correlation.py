@@ -173,11 +173,21 @@ def layer_sums(rows):
     return sums
 
 
-def check_layers(sums, layer_rc, rc_name, lines):
+def global_lengths(log):
+    """{layer: um} from the global router's length table in the estimate's log."""
+    lengths = {}
+    if log.is_file():
+        table = log.read_text().partition("Global route wire length by layer")[2]
+        for layer, microns in re.findall(r"^(\S+)\s+([\d.]+)um\s", table, re.M):
+            lengths.setdefault(layer, float(microns))
+    return lengths
+
+
+def check_layers(sums, layer_rc, rc_name, routed, lines):
     """Estimated against extracted capacitance on each layer."""
     faults = []
     lines.append(f"Wire capacitance by layer (estimate: routed length times the C of {rc_name})")
-    lines.append(f"  {'layer':<6}{'length um':>12}{'clock um':>10}{'flow fF/um':>12}{'estimate fF':>13}{'extracted fF':>14}"
+    lines.append(f"  {'layer':<6}{'length um':>12}{'grt um':>10}{'clock um':>10}{'flow fF/um':>12}{'estimate fF':>13}{'extracted fF':>14}"
                  f"{'diff':>9}{'extr fF/um':>12}{'flow ohm/um':>13}{'extr ohm/um':>13}  verdict")
     for layer in SHOWN_LAYERS:
         entry = sums.get(layer, {"length": 0.0, "cap": 0.0, "res": 0.0, "clock_length": 0.0})
@@ -201,7 +211,8 @@ def check_layers(sums, layer_rc, rc_name, lines):
         flow_per_um = f"{flow_cap:.4f}" if flow_cap is not None else "-"
         flow_ohms = f"{flow_res * 1e3:.2f}" if flow_res is not None else "-"
         estimate_text = f"{estimate:.1f}" if estimate is not None else "-"
-        lines.append(f"  {layer:<6}{entry['length']:>12.1f}{entry['clock_length']:>10.1f}{flow_per_um:>12}{estimate_text:>13}"
+        routed_text = f"{routed[layer]:.1f}" if layer in routed else "-"
+        lines.append(f"  {layer:<6}{entry['length']:>12.1f}{routed_text:>10}{entry['clock_length']:>10.1f}{flow_per_um:>12}{estimate_text:>13}"
                      f"{extracted:>14.1f}{diff:>9}{per_um:>12.4f}{flow_ohms:>13}{res_per_um:>13.2f}  {verdict}")
     return faults
 
@@ -343,7 +354,8 @@ def main():
             faults += check_nets(read_tsv(args.work / "net_caps.tsv"), spef_totals(inputs["spef"]), lines)
             lines.append("")
             sums = layer_sums(read_tsv(args.work / "layer_caps.tsv"))
-            faults += check_layers(sums, layer_rc, args.layer_rc, lines)
+            faults += check_layers(sums, layer_rc, args.layer_rc, global_lengths(args.work / "estimated.log"), lines)
+            lines.append("  (grt um is the global router's length in the slack estimate, for comparison only)")
             lines.append("")
             corrected = corrected_rc(sums, layer_rc, args.layer_rc, f"the extraction of {inputs['odb']} with {inputs['rules']}")
             lines.append("Corrected layer RC")

@@ -67,6 +67,7 @@ if {$spef eq ""} {
 
   # Congestion is allowed, so that an estimate comes out even where the stage would stop
   global_route -congestion_iterations 50 -allow_congestion
+  report_wire_length -global_route -summary
   puts "slack: global routes on $rc_file, layer adjustment $routing_adjustment"
 } else {
   puts "slack: parasitics from $spef"

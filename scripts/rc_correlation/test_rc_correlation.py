@@ -55,9 +55,14 @@ def main():
     parser.add_argument("--corner", default="SS")
     args = parser.parse_args()
 
+    # Run the check once for its tables if no run has left them; its verdict doesn't matter here
+    if any(not (args.tables / name).is_file() for name in TABLES):
+        say(f"running the check for its tables in {args.tables}")
+        subprocess.run([sys.executable, str(HERE / "rc_correlation.py"), "--signoff", str(args.signoff), "--corner", args.corner,
+                        "--work", str(args.tables), "--report", str(args.tables / "rc_correlation.rpt")])
     missing = [name for name in TABLES if not (args.tables / name).is_file()]
     if missing:
-        say(f"{', '.join(missing)} missing from {args.tables}; run make rc-correlation first")
+        say(f"{', '.join(missing)} missing from {args.tables}, so the cases can't run")
         print("0 passed, 1 failed")
         return 1
     shutil.rmtree(args.work, ignore_errors=True)

@@ -51,7 +51,9 @@ by more than both 5% and 0.05 fF. On a routed 8,000-cell window of the
 placed design, the total agreed to 0.001% and every segment's end point lay
 on the shape that its capacitance was booked to.
 
-The report also gives the extracted resistance per micron of each layer,
+The report also gives the global router's length on each layer in the slack
+estimate below, so that you can tell a length error from an RC error, and
+the extracted resistance per micron of each layer,
 and `make rc-correlation` writes the corrected values to
 `scripts/rc_correlation/layer_rc.tcl`. That file holds only `set_layer_rc`
 lines, so you can source it after `rc.tcl` to try them. The flow does not
@@ -78,7 +80,8 @@ figure.
 ## Testing
 
 `make test-rc-correlation` reuses the tables of the last `make rc-correlation`
-and runs the check on changed copies of them.
+(or runs the check once for them) and runs the check on changed copies of
+them. It passes only if every case below ends as expected.
 
 | Case | Expected |
 | --- | --- |

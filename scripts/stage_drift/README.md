@@ -46,6 +46,6 @@ A run folder holds `reports/STAGE_summary.txt` and `report.json`.
 
 `make test-stage-drift` builds small runs from written figures and passes
 only if the check passes on margins that cover the drift and fails on a
-margin 4 ps short of it, on an unset margin, on an earlier run that drifted
+margin below it, on an unset margin, on an earlier run that drifted
 further, on a missing stage summary, on a missing sign-off report and on the
 placeholder margins.
