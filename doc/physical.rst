@@ -198,14 +198,38 @@ for them, and the drop itself is judged at sign-off.
 Clock plan
 ----------
 
-The ``clk`` tree starts at the middle of the west edge and runs as a balanced
-trunk east along the middle of the core, so that both ends of the 397 um row
-see the same insertion delay. The SRAM clock pins hang on the register tree
-about 40 ps early, which gives the macros' 50 ps hold on their inputs a
-head start and saves hold buffers. The ``hclk`` tree stays in the west
-column, where all of its registers are. Clock wires are estimated on M5,
-whose 19 ohm/um is closer to the tree's real wires than the platform's
-average of 51 ohm/um. Clock buffers are LVT ``BUFx4`` to ``BUFx24``.
+The ``clk`` tree starts at the middle of the west edge. The tree builder
+first balances the nine clock gates and the few ungated registers from the
+port, then builds a tree below each gate. The SRAM clock pins are taken off
+the tree while it is built, because the builder would otherwise balance them
+with the registers. Once the tree stands, each macro is hung on its own
+gate's branch behind a ``BUFx8`` of its own, 2 um from its clock pin, so
+that the branch's wire and load do not slow its edge. The tap is the branch
+net whose arrival, with that buffer, comes nearest to 40 ps before the mean
+arrival of the registers that feed the macro, or 10 ps before the earliest
+of them where the branches spread further. That gives the macros' 50 ps
+hold on their inputs a head start and saves hold buffers.
+``build/mipgen/reports/macro_clocks.rpt`` lists each macro's target and tap.
+
+The ``hclk`` tree stays in the west column, where all of its registers are.
+Clock wires are estimated on M5, whose 19 ohm/um is closer to the tree's real
+wires than the platform's average of 51 ohm/um. Clock buffers are LVT
+``BUFx4`` to ``BUFx24``.
+
+Scan chains
+-----------
+
+The flow stitches eight chains right after global placement, so that
+repair buffers the chain nets with the rest. Chains 0 to 6 take the ``clk``
+flops and chain 7 the ``hclk`` flops, each flop's domain being found by
+following its clock pin back to the port. The ``clk`` flops are split into
+seven bands of equal count by height. Each chain runs east through the lower
+half of its band and back west through the upper half, up and down columns
+of 5.4 um, so both of its ends lie near the scan ports on the west edge. A
+synchronizer's first stage always comes right before its own second stage,
+so it feeds only that stage in the chain too, and no chain ends on it. The
+SDFH flops have only a QN output, so each flop inverts the bit it passes on.
+``build/mipgen/reports/scan_chains.rpt`` lists every chain in order.
 
 Timing budgets
 --------------
@@ -305,7 +329,38 @@ with its log in ``build/mipgen/logs`` and its reports in
    * - ``place``
      - ``flow/place.tcl``
      - ``4_place.odb``, ``4_place.png``
-     - buffers ports and high-fanout nets, places for timing, repairs design and setup, legalizes
+     - buffers ports and high-fanout nets, places for timing, stitches the scan chains, repairs design and setup, legalizes
+   * - ``cts``
+     - ``flow/cts.tcl``, ``flow/cts_repair.tcl``
+     - ``5_1_tree.odb``, ``5_cts.odb``
+     - builds both trees, hangs the SRAM clock pins on them, then in a new session reads the constraints against the built tree and repairs setup and hold
+   * - ``grt``
+     - ``flow/grt.tcl``
+     - ``6_grt.odb``
+     - routes globally, repairs setup and hold on global-route parasitics, routes the changes again
+   * - ``route``
+     - ``flow/route.tcl``
+     - ``7_route.odb``, ``7_route.spef``
+     - routes in detail on M2 to M7, extracts and times the result
+   * - ``eco``
+     - ``flow/eco.tcl``
+     - ``7_eco.odb``
+     - repairs what still misses on the extracted parasitics, with unchanged cells locked, and routes the touched nets again
+   * - ``final``
+     - ``flow/finish.tcl``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``final.png``
+     - fills the rows, writes the layout and netlist, extracts and times it
+   * - ``gds``
+     - ``flow.mk``
+     - ``final.gds``
+     - streams the layout with the cells' GDS through the flow's KLayout script; the SRAM macros have no GDS and stay abstract
+   * - ``views``
+     - ``flow/views.tcl``
+     - ``views/``
+     - writes the Liberty model at each corner in a session of its own, the LEF abstract, netlist, SPEF and SDC
+
+A stage is redone when the content of one of its inputs changes, not its
+date, so a fresh checkout over a kept build folder redoes only what changed.
 
 The place stage frees ``scan_en`` and ``scan_mode`` from their case analysis
 while it buffers and repairs the design, and holds them at 0 again for timing
@@ -321,11 +376,6 @@ fill) and allows SLVT for repair, up to 35% of the cells. Fractional drives,
 stand-alone latches and flops without a scan twin are marked don't-use, and
 so is ``DFFASRHQNx1``, which only ``reset_sync`` instantiates.
 
-Until the chains are stitched, each scan flop's SI is left unconnected. The
-flow counts these inputs and does not take them for unconstrained endpoints,
-and sign-off's early run takes an undriven SI for an unstitched chain, where a
-tie cell would pass for a finished one.
-
 Checks
 ~~~~~~
 
@@ -337,20 +387,20 @@ A stage stops with an error on any of the following.
    * - Check
      - Stages
    * - An SDC name that matches nothing, in either mode
-     - floorplan, place
+     - every stage that reads an SDC
    * - An unconstrained endpoint, an unclocked register, a loop, in function mode
-     - floorplan, place
+     - floorplan, place, cts, grt
    * - A macro that is not fixed, lies off the core, overlaps another or is turned
-     - floorplan, place
+     - floorplan, place, cts
    * - A supply that does not reach every instance
-     - pdn (grid only), place
+     - pdn (grid only), place, cts, grt, route, eco, final
    * - SLVT above 35% of the cells
-     - place
+     - place, cts, grt, route, final
 
 Shift mode is read for its names only. With ``scan_en`` held at 1, OpenSTA
 passes no clock edge through the ICG cells, so the registers behind them look
 unclocked in that mode, and sign-off's early run judges its endpoints
-instead. Scan inputs that nothing drives yet are counted, not failed.
+instead.
 
 ``make check-floorplan`` holds the placed design to the floorplan and scan
 targets and ends with ``N passed, N failed``. ``make test-check-floorplan``
