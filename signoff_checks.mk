@@ -1,0 +1,31 @@
+# Scan and reset checks of the laid-out netlist
+
+NETLIST ?= build/mipgen/final.v
+CHAINS ?= build/mipgen/reports/scan_chains.rpt
+CHECKS_BUILD := build/checks
+PYTHON ?= python3
+
+.PHONY: scan-shift reset-xsim test-scan-shift test-reset-xsim
+
+# Trace every chain and shift a pattern through all of them
+scan-shift:
+	mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; timeout 1800 $(PYTHON) scripts/scan_shift/run.py --netlist $(NETLIST) --chains $(CHAINS) --work $(CHECKS_BUILD)/scan-shift 2>&1 | tee $(CHECKS_BUILD)/scan-shift.log
+	tail -n 1 $(CHECKS_BUILD)/scan-shift.log | grep -q '^PASS scan-shift'
+
+# Release both resets from an unknown state and look at the outputs
+reset-xsim:
+	mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; timeout 900 $(PYTHON) scripts/reset_xsim/run.py --netlist $(NETLIST) --work $(CHECKS_BUILD)/reset-xsim 2>&1 | tee $(CHECKS_BUILD)/reset-xsim.log
+	tail -n 1 $(CHECKS_BUILD)/reset-xsim.log | grep -q '^PASS reset-xsim'
+
+# Each check must fail on damaged copies of the netlist and pass on the netlist itself
+test-scan-shift:
+	mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; timeout 3600 $(PYTHON) scripts/scan_shift/test.py --netlist $(NETLIST) --chains $(CHAINS) --work $(CHECKS_BUILD)/test-scan-shift 2>&1 | tee $(CHECKS_BUILD)/test-scan-shift.log
+	tail -n 1 $(CHECKS_BUILD)/test-scan-shift.log | grep -q ' passed, 0 failed$$'
+
+test-reset-xsim:
+	mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; timeout 1800 $(PYTHON) scripts/reset_xsim/test.py --netlist $(NETLIST) --work $(CHECKS_BUILD)/test-reset-xsim 2>&1 | tee $(CHECKS_BUILD)/test-reset-xsim.log
+	tail -n 1 $(CHECKS_BUILD)/test-reset-xsim.log | grep -q ' passed, 0 failed$$'
