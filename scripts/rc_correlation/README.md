@@ -39,7 +39,9 @@ The length is the centre-line length of the drawn segments, the measure of
 sign-off's routing figures, so via landing pads count as no length.
 
 Sign-off's SPEF cannot be split by layer, because the extractor merges
-segments up to 50 ohm and a merged segment can span two layers. The check
+segments up to 50 ohm and a merged segment spans vias and layers. Booked by
+the shape that names each merged segment, a fifth of the capacitance of a
+routed test window fell on vias and M2 came out 37% low. The check
 therefore extracts the same layout again with the same rules and cut
 resistances, but with merging off (`-max_res 0 -no_merge_via_res`). Each
 segment is then exactly one wire shape, and its capacitance (ground plus
@@ -47,17 +49,18 @@ coupling, the coupling counted on both nets as in the SPEF totals) is booked
 to that shape's layer. Merging changes how wires are cut, not what they
 hold, so the split must give every net sign-off's total. The check fails
 unless the summed capacitance is within 0.1% of sign-off's and no net is off
-by more than both 5% and 0.05 fF. On a routed 8,000-cell window of the
-placed design, the total agreed to 0.001% and every segment's end point lay
-on the shape that its capacitance was booked to.
+by more than both 5% and 0.05 fF. On routed windows of the placed design
+(up to 8,000 cells, with wires on M2 to M7), the totals agreed within
+0.005%, the lengths matched those of the DEF, and every segment's end point
+lay on the shape that its capacitance was booked to.
 
 The report also gives the global router's length on each layer in the slack
-estimate below, so that you can tell a length error from an RC error, and
-the extracted resistance per micron of each layer,
-and `make rc-correlation` writes the corrected values to
+estimate below, so that you can tell a length error from an RC error. It
+ends with the extracted resistance and capacitance per micron of each
+layer, which `make rc-correlation` also writes to
 `scripts/rc_correlation/layer_rc.tcl`. That file holds only `set_layer_rc`
-lines, so you can source it after `rc.tcl` to try them. The flow does not
-read it.
+lines, so you can source it after `rc.tcl` to try the values. The flow does
+not read it.
 
 ## Slack
 
