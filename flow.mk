@@ -102,12 +102,13 @@ $(FLOW_BUILD)/views/mipgen_%.lib: $(call stamp,flow/views.tcl $(OPEN_SCRIPTS) $(
 $(FLOW_BUILD)/%.png: $(call stamp,flow/image.tcl) $(FLOW_BUILD)/%.odb
 	set -o pipefail; IMAGE_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl 2>&1 | tee $(FLOW_LOGS)/$*_image.log
 
-# Floorplan and scan targets on the placed design
-check-floorplan: $(FLOW_BUILD)/4_place.odb
+# Floorplan and scan targets on the placed design, or on CHECK_DB
+# These read a database that an earlier make built, and rebuild nothing.
+check-floorplan:
 	set -o pipefail; openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/check_floorplan.log
 
 # The check must fail on a damaged copy of the placed design
-test-check-floorplan: $(FLOW_BUILD)/4_place.odb
+test-check-floorplan:
 	bash scripts/check_floorplan_test.sh
 
 flow-clean:

@@ -119,7 +119,7 @@ proc stage_summary {stage} {
       set macro_area [expr {$macro_area + $area}]
       continue
     }
-    if {[$master getName] eq $::tap_cell} {
+    if {[$master getName] eq $::tap_cell || [string match FILLER* [$master getName]]} {
       continue
     }
     incr cells

@@ -5,7 +5,12 @@ set ::clock_tree_built 1
 read_constraints $sdc(func)
 
 # Fill the rows
-filler_placement $filler_cells
+# Each Vt flavour's rows need fillers of their own implant.
+set fillers {}
+foreach flavour $vt_flavours {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 check_supplies {VDD VSS}
@@ -22,6 +27,9 @@ puts "finish: wrote $build_dir/final.odb, final.def and final.v"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build_dir/final.spef
+if {![file exists $build_dir/final.spef]} {
+  error "extraction wrote no $build_dir/final.spef"
+}
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -format full_clock_expanded > $report_dir/final_setup.rpt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -format full_clock_expanded -scenes fast > $report_dir/final_hold.rpt
 report_clock_skew > $report_dir/final_skew.rpt

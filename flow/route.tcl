@@ -25,6 +25,9 @@ puts "route: wrote $build_dir/7_route.odb"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build_dir/7_route.spef
+if {![file exists $build_dir/7_route.spef]} {
+  error "extraction wrote no $build_dir/7_route.spef"
+}
 
 # Reports
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -format full_clock_expanded > $report_dir/route_setup.rpt

@@ -3,3 +3,6 @@ place-01,2026-12-25,42c4a18,place,-314.9,-364266.7,-17.6,-,-,23881.9,198374
 place-02,2026-12-25,20ddf32,place,-361.5,-164364.9,-20.6,-,-,14834.6,111695
 place-03,2026-12-25,c574753,place,-0.6,-0.6,-20.4,-,-,16059.9,123520
 place-04,2026-12-25,393fd1d,place,-15.9,-99.2,-20.8,-,-,15010.6,109020
+flow-05,2026-12-26,951aa00,place,1.8,0.0,-17.0,-,-,15005.0,108949
+flow-05,2026-12-26,951aa00,cts,-10.4,-43.1,-35.4,-,-,16007.6,118640
+flow-05,2026-12-26,951aa00,grt,-20.2,-171.1,-0.5,0,-,16120.8,120186

@@ -59,7 +59,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     lappend macros $inst
     set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master getName] ne $tap_cell} {
+  } elseif {[$master getName] ne $tap_cell && ![string match FILLER* [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
@@ -201,7 +201,7 @@ set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getName] eq $tap_cell || [$master getName] in $filler_cells} {
+  if {[$master isBlock] || [$master getName] eq $tap_cell || [string match FILLER* [$master getName]]} {
     continue
   }
   incr cells
