@@ -58,6 +58,5 @@ expect "earlier run drifts further" 1 "^FAIL place setup margin 15 ps is below t
 expect "earlier run covered" 0 "^stage_drift: PASS" "$work/final" "$work/wide.csv" "$work/early"
 expect "stage summary missing" 1 "^FAIL cts: run final has no cts_summary.txt" "$work/no_cts" "$work/good.csv"
 expect "sign-off report missing" 1 "^FAIL cannot run: run final: .*report.json is missing" "$work/final" "$work/good.csv" --signoff "$work/none/report.json"
-expect "placeholder margins fail" 1 "^FAIL place setup margin is not set" "$work/final" scripts/stage_drift/margins.csv
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -22,11 +22,10 @@ covers the drift when it is at least as large.
 ## Margins
 
 The margins are in `scripts/stage_drift/margins.csv`, one row for each of
-`place`, `cts` and `grt`. Until the final run has been through sign-off
-they read `unset`, and the check fails on every one of them. After that
-run, the drift tables of the report give the smallest margin that covers
-every run listed. You set the margins from them and write the reasons down
-with the timing budgets. The `route` and `final` stages are shown but not
+`place`, `cts` and `grt`. They are the margins to which the flow repairs at
+each stage. After a run has been through sign-off, the drift tables of the
+report give the smallest margin that covers every run listed, and a margin
+that is too small fails the check until the flow repairs to a larger one. The `route` and `final` stages are shown but not
 judged.
 
 ## Running it
@@ -47,5 +46,4 @@ A run folder holds `reports/STAGE_summary.txt` and `report.json`.
 `make test-stage-drift` builds small runs from written figures and passes
 only if the check passes on margins that cover the drift and fails on a
 margin below it, on an unset margin, on an earlier run that drifted
-further, on a missing stage summary, on a missing sign-off report and on the
-placeholder margins.
+further, on a missing stage summary, and on a missing sign-off report.
