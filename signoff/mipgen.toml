@@ -1,9 +1,8 @@
 include = "signoff/mipgen.limits.toml"
 design = "design.json"
 
-# The block is large, so the mutant and equivalence proofs get eight times the stock time
-# At three times, the proofs that would set aside the two power-only survivors ran out of time.
-patience = 8
+# The block is large, so the mutant and equivalence proofs get three times the stock time
+patience = 3
 
 [files]
 synth = "build/mipgen/1_synth.v"
