@@ -6,6 +6,44 @@ read_constraints $sdc(func)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] bottom_layer top_layer
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Note each cell's master, so that new and resized cells can be found
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+# Buffer the scan inputs
+# The chains were stitched after the ports were buffered, so each scan_in
+# still drives its first flop straight from the pin.
+set port_buffer BUFx4_ASAP7_75t_L
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] eq [[ord::get_db] findMaster $port_buffer]} {
+    continue
+  }
+  set index [string map {[ "" ] ""} [string range [$bterm getName] 7 end]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] scan_in_${index}_buffer]
+  lassign [[lindex [$bterm getBPins] 0] getBoxes] box
+  $buffer setLocation [expr {[$box xMax] + 2 * $dbu}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block scan_in_${index}_buffered]
+  foreach iterm $loads {
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  incr port_buffers
+}
+global_connect
+puts "eco: $port_buffers scan inputs buffered"
 
 # Time the routed design on its extracted parasitics
 foreach corner {slow fast} {
@@ -16,70 +54,57 @@ set setup_misses [llength [find_timing_paths -path_delay max -slack_max 0 -group
 set hold_misses [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10000]]
 puts "eco: $setup_misses setup and $hold_misses hold endpoints miss on extracted parasitics"
 
-# Repair what misses, then route the changed nets again
-# Only new and resized cells may move, so the unchanged cells are locked
-# around the legalization and the router touches only the nets whose pins moved.
+# Repair what misses
 if {$setup_misses || $hold_misses} {
-  set fixed {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend fixed $inst
-    }
-  }
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  global_route -start_incremental
   repair_timing -setup -setup_margin 0 -max_utilization 85
   repair_timing -hold -hold_margin 2 -max_utilization 85
-  foreach inst $fixed {
+}
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# Legalize the new and resized cells only
+# Unchanged cells are locked around the legalization, so that the router
+# touches only the nets whose pins moved.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
   }
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-      $inst setPlacementStatus PLACED
-      lappend changed $inst
-    } else {
-      $inst setPlacementStatus LOCKED
+}
+
+# Route the touched nets again
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
     }
   }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-      $inst setPlacementStatus PLACED
-    }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
-  set touched {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets routed again"
+}
+global_route -end_incremental
+puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets routed again"
+if {[llength $changed]} {
   detailed_route -output_drc $report_dir/eco_drc.rpt \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -droute_end_iter 64 -verbose 1
-  global_connect
-  set violations [count_route_violations $report_dir/eco_drc.rpt]
-  puts "eco: $violations violations left by the router"
-} else {
-  puts "eco: nothing to repair"
+  puts "eco: [count_route_violations $report_dir/eco_drc.rpt] violations left by the router"
 }
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+global_connect
 
 # Checks and database
 check_placement -verbose
