@@ -4,7 +4,6 @@ source flow/open.tcl
 set ::clock_tree_built 1
 read_constraints $sdc(func)
 set_routing_layers -signal $signal_layers -clock $clock_layers
-lassign [split $signal_layers -] bottom_layer top_layer
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -100,7 +99,6 @@ global_route -end_incremental
 puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets routed again"
 if {[llength $changed]} {
   detailed_route -output_drc $report_dir/eco_drc.rpt \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -droute_end_iter 64 -verbose 1
   puts "eco: [count_route_violations $report_dir/eco_drc.rpt] violations left by the router"
 }

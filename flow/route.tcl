@@ -4,11 +4,9 @@ source flow/open.tcl
 set ::clock_tree_built 1
 read_constraints $sdc(func)
 set_routing_layers -signal $signal_layers -clock $clock_layers
-lassign [split $signal_layers -] bottom_layer top_layer
 
 # Route
 detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/route_maze.log \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
 
 # Checks
