@@ -100,7 +100,12 @@ names the test or run that covers the case and its outcome so far.
      - medium
      - The SRAM clock pins are clocked about 40 ps early, and the remaining
        hold buffers are counted.
-     - run: clock tree record (not yet run)
+     - run flow-05: each macro clocked behind a buffer of its own, from a
+       tree net 52 to 73 ps ahead of the mean arrival of the registers that
+       feed it (slow corner, before that buffer's delay); 1,878 hold buffers
+       in a trial before the chains were stitched against 4,072 with plain
+       taps, and 8,551 at the tree stage of flow-05, most of them on chain
+       links
    * - DR11
      - A 12 um column for ``hfilter`` would sit at about 170% local density.
      - medium

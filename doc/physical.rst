@@ -403,9 +403,11 @@ unclocked in that mode, and sign-off's early run judges its endpoints
 instead.
 
 ``make check-floorplan`` holds the placed design to the floorplan and scan
-targets and ends with ``N passed, N failed``. ``make test-check-floorplan``
-turns a macro and moves a west pin to the south edge in a copy of the placed
-design, and passes only if the check then fails on both.
+targets and ends with ``N passed, N failed``. With ``CHECK_DB`` set it reads
+another database, such as ``build/mipgen/final.odb``. ``make
+test-check-floorplan`` turns a macro, moves a west pin to the south edge and
+cuts one chain in a copy of the placed design, and passes only if the check
+then fails on all three.
 
 .. list-table::
    :header-rows: 1
@@ -422,5 +424,64 @@ design, and passes only if the check then fails on both.
      - AXI on the north edge, read and write data over the tail buffer and east, all else on the west edge
    * - routing layers
      - signals up to M7, supply pins on M8 and M9 only
+   * - SLVT share
+     - at most 35% of the cells, taps and fill aside
    * - scan chains
-     - every flop a scan flop, chains stitched (8 chains, one domain each)
+     - every flop a scan flop, each scan input driven through buffers by a flop of the same clock or by one of the 8 scan ports
+
+Stage margins
+-------------
+
+Each stage repairs its slack to a margin above zero, because the next
+estimate of the same paths moves. The margins are those that the flow
+repairs to, and ``scripts/stage_drift/margins.csv`` holds the same figures
+for the check that compares them with the drift seen at sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Parasitics
+     - Setup margin
+     - Hold margin
+   * - place
+     - placement, ideal clocks
+     - 0 ps, with a stage target of -47 ps
+     - none (ideal clocks)
+   * - cts
+     - placement, propagated clocks
+     - 10 ps
+     - 15 ps
+   * - grt
+     - global routes
+     - 5 ps
+     - 10 ps
+
+Sign-off
+--------
+
+``make signoff`` builds the layout from the RTL to GDS and the hand-off
+views, runs ``signoff run signoff/mipgen.toml`` with every check in both
+modes, and then the project's own checks, each of which fails on a check
+that can't run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+   * - ``check-floorplan`` on ``final.odb``
+     - utilization, macros, keep-outs, pin sides, routing layers, SLVT share, chains
+   * - ``scan-shift``
+     - traces every chain in ``final.v`` against ``scan_chains.rpt`` and shifts a pattern through all eight at once in Verilator
+   * - ``reset-xsim``
+     - a four-state Icarus simulation of ``final.v`` in which no AXI valid or ready output, ``ahb_hreadyout``, ``ahb_hresp`` or ``irq`` is unknown after reset
+   * - ``rc-correlation``
+     - total capacitance on M2 to M7 within 5% of sign-off's extraction, and global-route slack within 25 ps on 95% of the 500 worst setup endpoints
+   * - ``stage-drift``
+     - the stage margins above against the drift from each stage to sign-off
+
+Each has a test target (``test-scan-shift``, ``test-reset-xsim``,
+``test-rc-correlation``, ``test-stage-drift``) that passes only if the check
+fails on damaged inputs. With ``SIGNOFF_RECORD=1``, the sign-off run writes
+its figures to ``runs/signoff.csv``.
