@@ -90,7 +90,8 @@ def testbench(netlist, groups, args, path, vector_ports):
         else:
             declarations.append("  wire %s%s;" % (vector, base))
     for base, entry in groups.items():
-        if vector_ports:
+        # A netlist that keeps its port buses names them whole; one with split buses names each bit
+        if vector_ports or base in netlist.ports:
             connections.append(".%s(%s)" % (base, base))
             continue
         for index, bit in sorted(entry["bits"].items(), key=lambda item: -1 if item[0] is None else item[0]):
