@@ -59,8 +59,11 @@ names the test or run that covers the case and its outcome so far.
      - The reset synchronizer's output gates every AXI VALID and READY.
        Clock gates are open in reset. Resets last at least three edges.
      - bench run ``core_reset`` (``rst_n`` at a random phase, no handshake at
-       the pins afterwards): pass. Gate simulation and the four-state reset
-       simulation are not run yet
+       the pins afterwards): pass. Run signoff-01: sign-off's gate
+       simulation of the final netlist (24 of 24 items) and the four-state
+       reset simulation of the final netlist (every AXI valid and ready
+       output, ``ahb_hreadyout``, ``ahb_hresp`` and ``irq`` known after
+       reset): pass
    * - DR6
      - The first tail-sourced pass reads the tail while AXI beats of the
        previous pass are still arriving, and fetch interleaves them.

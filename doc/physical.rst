@@ -457,6 +457,29 @@ for the check that compares them with the drift seen at sign-off.
      - 5 ps
      - 10 ps
 
+Run signoff-01 gave the first drift from each stage to sign-off, as the
+stage's slack less sign-off's worst at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup drift
+     - Hold drift
+   * - place
+     - 14.3 ps
+     - 10.8 ps
+   * - cts
+     - 2.1 ps
+     - -7.6 ps
+   * - grt
+     - -7.7 ps
+     - 27.3 ps
+
+The tree stage's margins cover its drift. The placement margins and the
+global-route hold margin do not, so they must rise to at least these figures
+before the next run, and the stage-drift check fails until they do.
+
 Sign-off
 --------
 

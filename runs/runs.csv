@@ -6,3 +6,8 @@ place-04,2026-12-25,393fd1d,place,-15.9,-99.2,-20.8,-,-,15010.6,109020
 flow-05,2026-12-26,951aa00,place,1.8,0.0,-17.0,-,-,15005.0,108949
 flow-05,2026-12-26,951aa00,cts,-10.4,-43.1,-35.4,-,-,16007.6,118640
 flow-05,2026-12-26,951aa00,grt,-20.2,-171.1,-0.5,0,-,16120.8,120186
+signoff-01,2026-12-26,223ffdc,place,1.8,0.0,-17.0,-,-,15005.0,108949
+signoff-01,2026-12-26,223ffdc,cts,-10.4,-43.1,-35.4,-,-,16007.6,118640
+signoff-01,2026-12-26,223ffdc,grt,-20.2,-171.1,-0.5,0,-,16120.8,120186
+signoff-01,2026-12-26,223ffdc,route,85.7,0.0,-76.2,-,0,16120.8,120186
+signoff-01,2026-12-26,223ffdc,final,85.7,0.0,-66.3,-,0,16122.0,120199
