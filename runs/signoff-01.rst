@@ -94,8 +94,8 @@ clone stands alone. What failed, and the cause as far as it is known:
      - 25 of 30 caught, bar 26
      - listed in ``signoff/pending`` with each survivor
 
-Each of these stands in ``signoff/pending``. The rows were added after the
-run, so the run itself printed FAIL rather than OPEN.
+Each of these, but sdc, stands in ``signoff/pending``. The rows were added
+after the run, so the run itself printed FAIL rather than OPEN.
 
 Own checks
 ----------
@@ -142,4 +142,6 @@ Next steps
 - Read the corrected layer RC in the flow, repair slew as well as timing in
   the routed repair stage, and time that stage on per-corner extraction.
 - Raise the placement and global-route margins to cover the drift above.
-- Give the scan ports' function-mode delays a budget in the configuration.
+- The scan ports' function-mode delays now have the AXI4 budgets in
+  ``signoff/mipgen.toml``; an early run on the placed database then passed
+  sdc (21 of 21 items). The whole run has not been repeated.

@@ -37,6 +37,13 @@ name = "hresetn"
 modes = ["func"]
 input_ns = [0.0, 1.0]
 
+# In function mode the chains hold still, and the scan ports are timed on the AXI4 budgets all the same
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.45]
+
 # In shift mode every port is timed against its shift clock, at 2.0 ns each way
 [[timing.port]]
 name = "*"

@@ -23,7 +23,7 @@ commit 30d146a, flow as committed) unless the last column says otherwise.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; routing, lvs, parasitics (one open net), slack, clocks, electrical and sdc fail; mutants open | signoff-01 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; routing, lvs, parasitics (one open net), slack, clocks, electrical and sdc fail; mutants open. sdc passes with the later configuration in the early run on the placed design | signoff-01 |
 | Core clock at SS 0.63 V 100 C, 5% OCV, 28 ps | 943 ps | worst setup slack -12.5 ps on 11 endpoints (m_axi_wready to the write-back hold register) | signoff-01 |
 | Hold, every corner and mode | 0 ps or better | -27.8 ps on 5 to 10 scan-input endpoints | signoff-01 |
 | Clock slew at clock pins, TT | 60 ps | 82 ps on 33 of 14,773 pins | signoff-01 |
@@ -92,8 +92,10 @@ cause. In short:
   stage repairs timing and not slew. 33 clock pins on one leaf net reach
   82 ps at TT (limit 60), and the reset synchronizer's second flop is
   clocked 66 ps from the mean arrival (limit 47).
-- The scan ports' function-mode delays have no port budget in
-  `signoff/mipgen.toml`.
+- The scan ports' function-mode delays had no port budget in run
+  signoff-01 (sdc failed). `signoff/mipgen.toml` now gives them the AXI4
+  budgets, and sdc passes in the early sign-off of the placed design; the
+  whole run has not been repeated.
 - RC correlation fails: the platform's per-layer capacitance is 8 to 14%
   high on M2, M4 and M5 and 7% low on M7 against sign-off's extraction, and
   only 64% of the 500 worst setup endpoints are within 25 ps. The corrected
