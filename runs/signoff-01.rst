@@ -145,3 +145,15 @@ Next steps
 - The scan ports' function-mode delays now have the AXI4 budgets in
   ``signoff/mipgen.toml``; an early run on the placed database then passed
   sdc (21 of 21 items). The whole run has not been repeated.
+
+Restart point
+-------------
+
+No run was left going when this record was written. The clean build's
+databases stay in its build folder only while the machine keeps it. Each of
+the next steps changes an input of an early stage (the layer RC is read from
+synthesis on, the margins from placement on), so the next run restarts from
+``make place``, and the content stamps redo only the stages whose inputs
+changed. Only the search for the ``clk`` open can start from this run's
+``7_route.odb`` and ``7_eco.odb``. Whether the open is already in
+``7_route.odb`` was not checked.
