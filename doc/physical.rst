@@ -338,7 +338,7 @@ with its log in ``build/mipgen/logs`` and its reports in
    * - ``place``
      - ``flow/place.tcl``
      - ``4_place.odb``, ``4_place.png``
-     - buffers ports and high-fanout nets, places for timing, stitches the scan chains and buffers their inputs, repairs design and setup, legalizes
+     - buffers ports and high-fanout nets, places for timing, stitches the scan chains and buffers their inputs, repairs design (fanout to 32 loads) and setup, legalizes
    * - ``cts``
      - ``flow/cts.tcl``, ``flow/cts_repair.tcl``
      - ``5_1_tree.odb``, ``5_cts.odb``
@@ -346,7 +346,7 @@ with its log in ``build/mipgen/logs`` and its reports in
    * - ``grt``
      - ``flow/grt.tcl``
      - ``6_grt.odb``
-     - routes globally, repairs slew and load with 20% margin and setup and hold on global-route parasitics, routes the changes again
+     - routes globally, repairs slew and load with 20% margin, fanout to 32 loads, and setup and hold on global-route parasitics, routes the changes again
    * - ``route``
      - ``flow/route.tcl``
      - ``7_route.odb``, ``7_route.spef``
@@ -503,7 +503,7 @@ for the check that compares them with the drift seen at sign-off.
    * - grt
      - global routes
      - 5 ps
-     - 10 ps
+     - 20 ps (10 ps up to run signoff-03)
 
 The drift from each stage to sign-off is the stage's slack less sign-off's
 worst at SS and FF:
@@ -546,7 +546,20 @@ whose routed repair stage keeps its gain shows the drift.
 Run signoff-03 is that run. Its routed repair stage routed nothing again,
 and its drift is within every margin: setup -17.1, 5.6 and -1.9 ps and hold
 -17.2, -2.2 and 9.1 ps at place, cts and grt. The margins therefore stay as
-they are. The hold drift at grt is within 1 ps of its margin.
+they are, but for the hold margin at grt. Its drift was within 1 ps of its
+margin, and the worst hold paths at the routed extraction were the tail
+buffer's SRAM inputs at +0.02 ps, which had about 10 ps more at global
+route. From run signoff-04 on, grt repairs hold to 20 ps.
+
+The placement, tree and global-route repairs also hold every net to 32
+loads, a limit of the flow alone (sign-off's constraints set none). In run
+signoff-03 the routed extraction gave nets of 43 to 93 loads 240 to 335 ps
+of slew at FF against the limit of 320 ps, although their bounding boxes
+were only 20 to 75 um across: the router strung their loads along M2 and
+M3, whose resistance the global-route estimate of a Steiner tree did not
+show, and the 20% slew margin at grt had passed them all. The worst, a
+90-load enable of the horizontal filter's skid buffer, read 111 ps of wire
+delay from a BUFx24 within 20 um.
 
 The routed repair stage works on the flow's own extraction, which now
 matches sign-off's. It mends setup by swapping cells to a faster Vt first,

@@ -6,6 +6,7 @@ set stage_input build/mipgen/5_1_tree.odb
 source flow/open.tcl
 set ::clock_tree_built 1
 read_constraints $sdc(func)
+set_max_fanout $max_fanout [current_design]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 estimate_parasitics -placement

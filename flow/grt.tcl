@@ -3,13 +3,16 @@ set stage_input build/mipgen/5_cts.odb
 source flow/open.tcl
 set ::clock_tree_built 1
 read_constraints $sdc(func)
+set_max_fanout $max_fanout [current_design]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # Route and repair settings
 set routing_adjustment 0.25
 set setup_margin 5
-set hold_margin 10
+# Hold keeps 20 ps: in run signoff-03 the SRAM input paths of the tail buffer
+# lost about 10 ps from here to the routed extraction and ended at +0.02 ps.
+set hold_margin 20
 
 # Route
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
@@ -20,7 +23,8 @@ global_route -congestion_report_file $report_dir/grt_congestion.rpt -congestion_
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_en scan_mode}]
 global_route -start_incremental
-# With margins, since sign-off found slew over the limit on long nets that passed here
+# With margins and the flow's fanout limit, since sign-off found slew over
+# the limit on long and many-load nets that passed here
 repair_design -slew_margin 20 -cap_margin 10
 set cells_before [llength [$block getInsts]]
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_utilization 80

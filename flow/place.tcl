@@ -2,6 +2,7 @@
 set stage_input build/mipgen/3_pdn.odb
 source flow/open.tcl
 read_constraints $sdc(func)
+set_max_fanout $max_fanout [current_design]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Free the test controls while the design is repaired

@@ -39,6 +39,11 @@ set mesh_pitch 21.6
 set place_density 0.60
 set scan_column_width 5.4
 set repair_tns_percent 20
+# Fanout limit for the placement, tree and global-route repairs, not for sign-off
+# In run signoff-03 the routed extraction gave nets of 43 to 93 loads 240 to
+# 335 ps of slew at FF (limit 320), strung along M2 and M3, where the global
+# route estimate had passed them with a 20% margin.
+set max_fanout 32
 set setup_slack_target -47
 set slvt_share_limit 0.35
 set thread_count 8
