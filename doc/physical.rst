@@ -503,7 +503,7 @@ for the check that compares them with the drift seen at sign-off.
    * - grt
      - global routes
      - 5 ps
-     - 20 ps (10 ps up to run signoff-03)
+     - 10 ps, and 20 ps at the SRAM inputs from run signoff-04 on
 
 The drift from each stage to sign-off is the stage's slack less sign-off's
 worst at SS and FF:
@@ -546,10 +546,14 @@ whose routed repair stage keeps its gain shows the drift.
 Run signoff-03 is that run. Its routed repair stage routed nothing again,
 and its drift is within every margin: setup -17.1, 5.6 and -1.9 ps and hold
 -17.2, -2.2 and 9.1 ps at place, cts and grt. The margins therefore stay as
-they are, but for the hold margin at grt. Its drift was within 1 ps of its
-margin, and the worst hold paths at the routed extraction were the tail
-buffer's SRAM inputs at +0.02 ps, which had about 10 ps more at global
-route. From run signoff-04 on, grt repairs hold to 20 ps.
+they are, but for the SRAM inputs at grt. The hold drift at grt was within
+1 ps of its margin, and the worst hold paths at the routed extraction were
+the tail buffer's SRAM inputs at +0.02 ps, which had about 10 ps more at
+global route. A first attempt of run signoff-04 repaired every endpoint to
+20 ps at grt: that took in 7,683 endpoints, most of them scan links, and was
+stopped during hold repair. From then on, grt keeps 10 ps for every endpoint
+and 20 ps at the SRAM inputs, set in that session alone as 10 ps more hold
+uncertainty on the twelve macros' clock pins.
 
 The placement, tree and global-route repairs also hold every net to 32
 loads, a limit of the flow alone (sign-off's constraints set none). In run

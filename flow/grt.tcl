@@ -10,9 +10,32 @@ set block [ord::get_db_block]
 # Route and repair settings
 set routing_adjustment 0.25
 set setup_margin 5
-# Hold keeps 20 ps: in run signoff-03 the SRAM input paths of the tail buffer
-# lost about 10 ps from here to the routed extraction and ended at +0.02 ps.
-set hold_margin 20
+set hold_margin 10
+
+# SRAM inputs keep 10 ps more hold margin than the rest
+# In run signoff-03 the tail buffer's SRAM inputs lost about 10 ps of hold
+# slack from here to the routed extraction and ended at +0.02 ps. A margin of
+# 20 ps for every endpoint took in 7,683 endpoints, most of them scan links,
+# so the extra margin is set as hold uncertainty on the macros' clock pins,
+# in this session only.
+set macro_hold_extra 10
+set stream [open $sdc(func)]
+set sdc_text [read $stream]
+close $stream
+if {![regexp {set_clock_uncertainty\s+-hold\s+(\S+)\s+\[get_clocks clk\]} $sdc_text -> clk_hold_uncertainty]} {
+  error "grt: no hold uncertainty for clk in $sdc(func)"
+}
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_clock_pins [get_pins [$inst getName]/clk]
+  }
+}
+if {[llength $macro_clock_pins] != 12} {
+  error "grt: [llength $macro_clock_pins] macro clock pins found, 12 expected"
+}
+set_clock_uncertainty -hold [expr {$clk_hold_uncertainty + $macro_hold_extra}] $macro_clock_pins
+puts "grt: hold uncertainty [expr {$clk_hold_uncertainty + $macro_hold_extra}] ps on [llength $macro_clock_pins] macro clock pins"
 
 # Route
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
@@ -32,6 +55,8 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -max_utiliz
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repaired.rpt
+# Reports and the stage's figures use the constraints' own uncertainty
+unset_clock_uncertainty -hold $macro_clock_pins
 puts "grt: [expr {[llength [$block getInsts]] - $cells_before}] cells added by setup and hold repair"
 estimate_parasitics -global_routing
 
