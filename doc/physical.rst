@@ -574,8 +574,21 @@ and 71 nets to reroute), and again on another flop once that flop's nets had
 lost their wires too. The cause inside the router was not found. On that
 layout, 27 swaps took setup from -30.3 ps to +5.4 ps with nothing to
 reroute. Buffers and other moves, which need routing, come only where the
-swaps leave a setup miss or the timer finds a pin over its slew, load or
-fanout limit, or a hold miss; without rerouting, hold keeps no margin.
+swaps leave a setup miss or a hold miss; without rerouting, hold keeps no
+margin. A pin over its slew, load or fanout limit alone gets its driver
+swapped to SLVT, and any pin still over is named in the log and left to
+sign-off.
+
+That branch, with buffers and rerouting, was run once as a probe on run
+signoff-03's routed layout, with its hold margin raised to 3 ps so that it
+had work to do: 21 Vt swaps and 21 hold buffers, 42 nets to route again.
+The incremental detailed route stopped after 11 minutes with DRT-1231 on
+the scan enable pin of ``u_line_buffer.queue_data[442]_reg``, an unchanged
+flop, at a peak of 38 GB. The stage then took every signal wire off to route
+again from the guides, and that route was stopped unfinished, to leave the
+memory to run signoff-04. So on this block a routed repair that adds cells
+falls back to a whole detailed route, which was not run to its end in that
+probe.
 
 The resizer takes the wires off every net that it touches, the nets of a
 swapped cell too (77 nets on that layout, which sign-off's lvs check found
