@@ -555,6 +555,12 @@ stopped during hold repair. From then on, grt keeps 10 ps for every endpoint
 and 20 ps at the SRAM inputs, set in that session alone as 10 ps more hold
 uncertainty on the twelve macros' clock pins.
 
+Run signoff-04, the first with both changes, drifted within every margin:
+setup -14.7, -5.4 and -14.3 ps and hold -18.8, -0.2 and 7.5 ps at place, cts
+and grt. Its worst hold path at sign-off, +1.0 ps at FF, is a scan link in
+the encoder and not an SRAM input. The setup drift at grt is negative, since
+that stage ended at -0.5 ps and the routed layout reached +13.8 ps.
+
 The placement, tree and global-route repairs also hold every net to 32
 loads, a limit of the flow alone (sign-off's constraints set none). In run
 signoff-03 the routed extraction gave nets of 43 to 93 loads 240 to 335 ps

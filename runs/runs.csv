@@ -21,3 +21,8 @@ signoff-03,2026-12-26,f11cea0,cts,11.1,0.0,-2.2,-,-,16038.6,119097
 signoff-03,2026-12-26,f11cea0,grt,3.6,0.0,9.1,0,-,16045.4,119178
 signoff-03,2026-12-26,f11cea0,route,-12.3,-209.0,0.0,-,0,16045.4,119178
 signoff-03,2026-12-26,089dbc2,final,5.5,0.0,0.0,-,0,16045.4,119178
+signoff-04,2026-12-26,e800858,place,-0.9,-2.6,-17.8,-,-,15033.3,109757
+signoff-04,2026-12-26,e800858,cts,8.4,0.0,0.8,-,-,16014.4,119140
+signoff-04,2026-12-26,e800858,grt,-0.5,-0.5,8.5,0,-,16039.0,119472
+signoff-04,2026-12-26,e800858,route,13.7,0.0,1.0,-,0,16039.0,119472
+signoff-04,2026-12-26,e800858,final,13.7,0.0,1.0,-,0,16039.0,119472
