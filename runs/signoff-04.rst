@@ -171,8 +171,16 @@ slack than the extraction, on the filter channels' ``ones_complement_q`` and
 ``product_q`` registers and one weight register. Run signoff-03's were on
 the optimistic side, behind the 90-load net that the fanout limit has since
 split. The split extraction gave net ``_65064_`` 1.316 fF against sign-off's
-1.232 fF, with the total within 0.001%. The causes of the three misses were
-not analysed. The run wrote new per-layer values to
+1.232 fF, with the total within 0.001%. On the worst endpoint,
+``ones_complement_q[42]_reg`` of channel 2 (estimate +8.3 ps, extracted
++41.4 ps), the two clock paths nearly cancel (3 ps), and the data path reads
+30.5 ps slower in the estimate over its 20 stages: their short nets carry
+10 to 20% more load in the estimate than in the extraction. The global
+router puts 14.6% more length on M2 and 20% less on M4 than the detailed
+router over the whole layout, while the capacitance per um agrees within
+0.6% on both; this points to the estimated lengths or their layers rather
+than to the capacitance per um, which was not checked net by net. The causes of the M7 and split
+extraction misses were not analysed. The run wrote new per-layer values to
 ``scripts/rc_correlation/layer_rc.tcl`` (M7 0.1568 fF/um, the rest within
 2.1% of the old), which are committed with this record for the next run.
 Excerpts: ``rc_correlation.rpt`` and ``stage_drift.rpt`` in
@@ -190,6 +198,10 @@ repair that adds cells still falls back to routing every net again.
 The clock slew at TT rose from 54.9 to 58.0 ps (limit 60 ps), at
 ``u_reset_sync.u_first/CLK``; why it rose was not looked into.
 
-After the run, ``signoff run`` was started once more on the same layout
-with the pending list of commit 290d3b9, to its own ``--out`` folder; its
-outcome is given in the README.
+After the run, ``signoff run signoff/mipgen.toml`` was run once more, with
+every check, on the same layout and with the pending list of commit 290d3b9,
+to its own ``--out`` folder and without ``--record``. It ended
+``SIGNOFF OPEN mipgen (not signed off): 26 passed; open: mutants, clocks``,
+so the pending list now covers every item that fails and holds no row
+without a failure under it. The verdict of run signoff-04 stays the FAIL
+above.

@@ -17,7 +17,9 @@ it in one pass: SIGNOFF FAIL, with 25 checks passed, mutants open and clocks
 failed. Setup, hold and the slew limit are met in both modes at every
 corner. The clocks check fails on one port register, clocked 0.15 ps beyond
 the port skew limit at SS, which was not on the pending list when the run
-began; it is now. Of the project's own checks, RC correlation fails. The
+began; it is now, and the whole sign-off run again on the same layout with
+that list ended SIGNOFF OPEN (mutants and clocks open). Of the project's
+own checks, RC correlation fails. The
 items that fail are below, in `runs/signoff-04.rst` and in
 `signoff/pending`.
 
@@ -98,9 +100,10 @@ figure and cause. In short:
 - RC correlation: M7's capacitance is 8.7% over the extraction on its 988 um
   of wire, and 93.4% of the 500 worst setup endpoints are within 25 ps
   (95% needed), the global-route estimate being pessimistic by 25 to 33 ps
-  on filter channel registers. One net of the split extraction is 6.8% off
-  sign-off's. The causes were not analysed; the run's new per-layer values
-  are committed for the next run.
+  on filter channel registers, whose short nets read 10 to 20% more load
+  in the estimate. One net of the split extraction is 6.8% off sign-off's.
+  The causes of the M7 and split-extraction misses were not analysed; the
+  run's new per-layer values are committed for the next run.
 - Mutants: 25 of 30 caught against a bar of 26; the survivors are described
   in `signoff/pending`. Mutants 16 and 23 change their unit's data outputs
   while the valid is low (the unit-level miters of `scripts/mutant_proofs`
