@@ -205,3 +205,10 @@ to its own ``--out`` folder and without ``--record``. It ended
 so the pending list now covers every item that fails and holds no row
 without a failure under it. The verdict of run signoff-04 stays the FAIL
 above.
+
+No run is left going. The build of this run keeps every stage's database.
+The port skew miss can be mended in two places: by a Vt swap of the leaf
+buffer ``clkbuf_leaf_1_u_line_buffer.gated_clk`` in the routed repair stage,
+which needs no routing and restarts from ``7_route.odb``, or in the tree
+stage, by holding port registers near the mean arrival, which restarts from
+``4_place.odb``. Either is followed by one more clean ``make signoff``.
