@@ -210,3 +210,182 @@ proc add_buffer {master_name inst_name net_name x y source_net loads {sig_type S
   [$inst findITerm Y] connect $net
   return $inst
 }
+
+# A cell's name without its Vt flavour, and in another flavour
+proc cell_footprint {master_name} {
+  regsub {_ASAP7_75t_[A-Z]+$} $master_name {} name
+  return $name
+}
+proc vt_master {master_name vt} {
+  if {![regsub {_ASAP7_75t_[A-Z]+$} $master_name "_ASAP7_75t_$vt" name]} {
+    error "vt_master: $master_name has no Vt flavour in its name"
+  }
+  return $name
+}
+
+# Pins over a slew, load or fanout limit
+proc limit_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Clock pins of the registers on port paths, by clock
+# A register is on a port path when a timed path starts at a data port and
+# ends at it, or starts at it and ends at a data port (scan inputs and
+# outputs included). Clock ports are not data ports. Up to 1,000 paths are
+# read into each output, enough for the widest read-back multiplexer here.
+proc port_register_clock_pins {clock_ports} {
+  set ports {}
+  foreach port [get_ports *] {
+    if {[lsearch -exact $clock_ports [get_full_name $port]] < 0} {
+      lappend ports $port
+    }
+  }
+  set cells {}
+  foreach path [find_timing_paths -from $ports -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  foreach path [find_timing_paths -to $ports -path_delay max -group_path_count 1000000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+    set pin [get_property $path startpoint]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  set pins {}
+  foreach name [dict keys $cells] {
+    foreach pin [get_pins -quiet $name/* -filter "is_register_clock == 1"] {
+      foreach clock [get_property $pin clocks] {
+        dict lappend pins [get_full_name $clock] $pin
+      }
+    }
+  }
+  return $pins
+}
+
+# Mean late clock arrival over a clock's register clock pins, in ps
+# Clock gates and macros are left out: the mean is that of the registers.
+# The SDC's mean_clock_arrival (sign-off's helper for the port budgets) is not
+# used here: on run signoff-04's layout at the slow corner it gave 420.6 ps,
+# against 451.7 ps for the mean of the register arrivals read below, so an
+# offset takes both figures from this one measure.
+proc register_mean_arrival {clock_name} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK -filter "is_register_clock == 1"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    set master [[sta::sta_to_db_inst $cell] getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 1 && [get_full_name $clocks] eq $clock_name} {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "register_mean_arrival: no register is clocked by $clock_name"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Port registers furthest from their clock's mean arrival
+# Returns {clock pin offset_ps} (pin as a timing object) for each register whose late arrival stands
+# more than its clock's target from the mean, the furthest first.
+proc port_skew_misses {port_pins targets} {
+  set misses {}
+  dict for {clock pins} $port_pins {
+    set mean [register_mean_arrival $clock]
+    set target [dict get $targets $clock]
+    foreach pin $pins {
+      set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+      if {abs($offset) > $target} {
+        lappend misses [list [expr {abs($offset)}] $clock $pin $offset]
+      }
+    }
+  }
+  set sorted {}
+  foreach miss [lsort -real -decreasing -index 0 $misses] {
+    lappend sorted [lrange $miss 1 end]
+  }
+  return $sorted
+}
+
+# Bring port registers nearer their clock's mean arrival by Vt swaps
+# The cell that drives each missing register's clock pin moves one Vt step:
+# faster for a late register, slower for an early one. A swap keeps the
+# footprint, pins and wires. Up to three rounds; what is left is returned.
+proc mend_port_skew {port_pins targets} {
+  set db [ord::get_db]
+  set faster {R L L SL}
+  set slower {SL L L R}
+  for {set round 1} {$round <= 3} {incr round} {
+    set misses [port_skew_misses $port_pins $targets]
+    if {$misses eq {}} {
+      break
+    }
+    set swapped {}
+    foreach miss $misses {
+      lassign $miss clock pin offset
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {$driver eq ""} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set name [$inst getName]
+      if {[dict exists $swapped $name]} {
+        continue
+      }
+      set old [[$inst getMaster] getName]
+      regexp {_ASAP7_75t_([A-Z]+)$} $old -> vt
+      set steps [expr {$offset > 0 ? $faster : $slower}]
+      if {![dict exists $steps $vt]} {
+        continue
+      }
+      set master [$db findMaster [vt_master $old [dict get $steps $vt]]]
+      if {$master eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $master
+      dict set swapped $name 1
+      puts "port skew: [get_full_name $pin] [format %+.1f $offset] ps from the mean of $clock, its clock driver $name from $old to [$master getName]"
+    }
+    if {$swapped eq {}} {
+      break
+    }
+  }
+  return [port_skew_misses $port_pins $targets]
+}
+
+# A port skew miss in words
+proc port_skew_text {miss} {
+  lassign $miss clock pin offset
+  return "[get_full_name $pin] [format %+.1f $offset] ps from the mean of $clock"
+}
+
+# Port skew targets by clock: the specification's share of the period or
+# its floor, whichever is larger, less the flow's margin
+proc port_skew_targets {} {
+  set targets {}
+  foreach clock [get_clocks *] {
+    set limit [expr {max($::port_skew_share * [get_property $clock period], $::port_skew_floor)}]
+    dict set targets [get_full_name $clock] [expr {$limit - $::port_skew_margin}]
+  }
+  return $targets
+}

@@ -45,6 +45,19 @@ puts "eco: $setup_misses setup and $hold_misses hold endpoints miss on extracted
 set setup_margin 5
 set hold_margin 0
 repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -max_utilization 85
+
+# Bring port registers near their clock's mean arrival
+# The tree builder has no step for them. On run signoff-04's layout the head
+# of a scan chain sat at the far end of a 28-load branch of the line buffer's
+# gated clock, 0.15 ps over sign-off's port skew limit at SS; a faster Vt for
+# its leaf buffer took it 12.5 ps earlier, with setup and hold unchanged.
+set port_pins [port_register_clock_pins {clk hclk}]
+set port_targets [port_skew_targets]
+set port_misses [mend_port_skew $port_pins $port_targets]
+puts "eco: [llength [concat {*}[dict values $port_pins]]] port register clock pins, [llength $port_misses] beyond the target ([join [lmap {clock target} $port_targets {format "%s %.1f ps" $clock $target}] {, }])"
+foreach miss [lrange $port_misses 0 9] {
+  puts "eco: port register still beyond the target: [port_skew_text $miss]"
+}
 set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_misses [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10000]]
 sta::redirect_string_begin
@@ -92,10 +105,6 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 # Legalize the new and resized cells only
 # Unchanged cells are locked around the legalization, so that the router
 # touches only the nets whose pins moved.
-proc footprint {master} {
-  regsub {_ASAP7_75t_[A-Z]+$} $master {} name
-  return $name
-}
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -132,7 +141,7 @@ foreach inst [$block getInsts] {
     set moved 1
   } else {
     lassign [dict get $before $name] master location orient pins
-    set moved [expr {[footprint $master] ne [footprint $new_master] || $location ne $new_location || $orient ne $new_orient}]
+    set moved [expr {[cell_footprint $master] ne [cell_footprint $new_master] || $location ne $new_location || $orient ne $new_orient}]
   }
   if {$moved} {
     incr rewired

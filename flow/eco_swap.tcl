@@ -20,9 +20,7 @@ foreach line [split [read $stream] \n] {
     error "eco_swap: no cell $name or master $master_name"
   }
   set old [[$inst getMaster] getName]
-  regsub {_ASAP7_75t_[A-Z]+$} $old {} footprint
-  regsub {_ASAP7_75t_[A-Z]+$} $master_name {} new_footprint
-  if {$footprint ne $new_footprint} {
+  if {[cell_footprint $old] ne [cell_footprint $master_name]} {
     error "eco_swap: $name would change from $old to $master_name"
   }
   $inst swapMaster $master
@@ -52,30 +50,18 @@ read_constraints $sdc(func)
 unset_case_analysis [get_ports {scan_en scan_mode}]
 
 # Swap the drivers of pins over a limit to the fastest Vt
-proc limit_misses {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  set report [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $report \n] {
-    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
 set misses [limit_misses]
 puts "eco_swap: [llength $misses] pins over a slew, load or fanout limit"
 set drivers {}
 foreach pin $misses {
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
-    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    dict set drivers [$inst getName] $inst
   }
 }
-foreach name [dict keys $drivers] {
-  set inst [$block findInst $name]
+dict for {name inst} $drivers {
   set old [[$inst getMaster] getName]
-  regsub {_ASAP7_75t_[A-Z]+$} $old {_ASAP7_75t_SL} fastest
+  set fastest [vt_master $old SL]
   set master [$db findMaster $fastest]
   if {$master ne "NULL" && $fastest ne $old} {
     $inst swapMaster $master
@@ -87,6 +73,14 @@ foreach name [dict keys $drivers] {
 # stages leave theirs, since rerouting here stops the router (DRT-1231).
 set misses [limit_misses]
 puts "eco_swap: [llength $misses] pins still over a slew, load or fanout limit[expr {[llength $misses] ? ": [lrange $misses 0 9]" : ""}]"
+
+# Port registers again, since a driver swap may have moved a clock pin
+set port_pins [port_register_clock_pins {clk hclk}]
+set port_misses [mend_port_skew $port_pins [port_skew_targets]]
+puts "eco_swap: [llength $port_misses] port registers beyond the port skew target"
+foreach miss [lrange $port_misses 0 9] {
+  puts "eco_swap: port register still beyond the target: [port_skew_text $miss]"
+}
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 report_worst_slack -max
 report_worst_slack -min

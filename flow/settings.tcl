@@ -46,4 +46,12 @@ set repair_tns_percent 20
 set max_fanout 32
 set setup_slack_target -47
 set slvt_share_limit 0.35
+# Port registers' clock arrival, held near the clock's mean in the routed repair
+# The specification's limit is 5% of the period or 30 ps, whichever is larger.
+# On run signoff-04's routed layout the flow read the one register over it
+# (u_line_buffer.captured[0]_reg, the head of a scan chain) 54.3 ps from the
+# mean, where sign-off read 47.3 ps, so the margin is taken on the flow's figure.
+set port_skew_share 0.05
+set port_skew_floor 30
+set port_skew_margin 5
 set thread_count 8
