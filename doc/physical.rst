@@ -215,6 +215,25 @@ of them where the branches spread further. That gives the macros' 50 ps
 hold on their inputs a head start and saves hold buffers.
 ``build/mipgen/reports/macro_clocks.rpt`` lists each macro's target and tap.
 
+The registers on port paths (those that a timed path links to an AXI,
+fabric, interrupt or scan port) must stand within 5% of the period, or 30
+ps if that is larger, of their clock's mean arrival at every corner. The
+tree builder has no step for them, so the routed repair stage holds them
+there. On the extracted wires it reads each such register's late clock
+arrival against the mean over its clock's registers, and where one stands
+beyond the limit less 5 ps it moves the cell that drives that register's
+clock pin one Vt step, faster for a late register and slower for an early
+one. A Vt swap keeps footprint, pins and wires, so nothing is routed again.
+In run signoff-04 one register failed the limit at SS by 0.15 ps:
+``u_line_buffer.captured[0]_reg``, the head of a scan chain, whose leaf
+buffer hangs at the far end of a 28-load branch of the line buffer's gated
+clock. The flow read it 54.3 ps from the mean where sign-off read 47.3 ps,
+so the 5 ps margin is taken on the flow's figure. On that routed layout the
+step swapped the leaf buffer to SLVT and took the register 12.5 ps earlier,
+with worst setup (+13.7 ps) and hold (+1.04 ps) unchanged; sign-off's clocks
+check alone (``signoff run --only clocks``) then read a port skew of 39.8
+ps, and every port skew item passed.
+
 The ``hclk`` tree stays in the west column, where all of its registers are.
 Clock wires are estimated on M5, whose 19 ohm/um is closer to the tree's real
 wires than the platform's average of 51 ohm/um. Clock buffers are LVT

@@ -126,9 +126,7 @@ figure and cause. In short:
   this machine.
 - Duplicated structure remains in the RTL (level geometry in the sequencer
   and write-back, the stage pipe and credit queue at the end of both
-  filters), and `filter_channel`'s enable port is tied to 1 everywhere. In
-  the flow, `flow/eco_swap.tcl` parses the limit report and strips the Vt
-  suffix in code of its own that `flow/eco.tcl` also has.
+  filters), and `filter_channel`'s enable port is tied to 1 everywhere.
 - The clock slew on the `clk` port's own net (112 ps at SS from the pin to
   the root buffer, 182 um away, in run signoff-03) is not measured by a
   script of the project's; the SDC sets no clock slew limit, and sign-off
