@@ -232,7 +232,10 @@ so the 5 ps margin is taken on the flow's figure. On that routed layout the
 step swapped the leaf buffer to SLVT and took the register 12.5 ps earlier,
 with worst setup (+13.7 ps) and hold (+1.04 ps) unchanged; sign-off's clocks
 check alone (``signoff run --only clocks``) then read a port skew of 39.8
-ps, and every port skew item passed.
+ps, and every port skew item passed. In run signoff-05 the step swapped
+the same leaf buffer (the flow's figure fell from 56.3 to 43.8 ps, 1.6 ps
+beyond its target, since the buffer has no faster Vt), and sign-off read a
+port skew of 40.5 ps at most.
 
 The ``hclk`` tree stays in the west column, where all of its registers are.
 Clock wires are estimated on M5, whose 19 ohm/um is closer to the tree's real
@@ -579,6 +582,17 @@ setup -14.7, -5.4 and -14.3 ps and hold -18.8, -0.2 and 7.5 ps at place, cts
 and grt. Its worst hold path at sign-off, +1.0 ps at FF, is a scan link in
 the encoder and not an SRAM input. The setup drift at grt is negative, since
 that stage ended at -0.5 ps and the routed layout reached +13.8 ps.
+
+Run signoff-05 drifted within every margin as well: setup -11.6, -20.0 and
+-9.7 ps and hold -18.6, 1.4 and 6.9 ps at place, cts and grt. Those figures
+are worst against worst, and single endpoints drifted further. The outputs
+``m_axi_wvalid`` and ``m_axi_rready``, on paths from the second reset
+synchronizer flop, read 38 to 42 ps more slack in the global-route estimate
+than in the extraction, because that flop's clock leaf is about 90 um long
+(see the clocks miss in that run's record). The flow's extraction of the
+routed layout put ``m_axi_wvalid`` at -29.3 ps, and five Vt swaps in the
+routed repair took it to +13.9 ps at sign-off. A margin does not cover such
+an endpoint; the long leaf has to go.
 
 The placement, tree and global-route repairs also hold every net to 32
 loads, a limit of the flow alone (sign-off's constraints set none). In run

@@ -26,3 +26,8 @@ signoff-04,2026-12-26,e800858,cts,8.4,0.0,0.8,-,-,16014.4,119140
 signoff-04,2026-12-26,e800858,grt,-0.5,-0.5,8.5,0,-,16039.0,119472
 signoff-04,2026-12-26,e800858,route,13.7,0.0,1.0,-,0,16039.0,119472
 signoff-04,2026-12-26,e800858,final,13.7,0.0,1.0,-,0,16039.0,119472
+signoff-05,2026-12-27,85354f4,place,-0.9,-2.6,-17.8,-,-,15033.3,109757
+signoff-05,2026-12-27,85354f4,cts,-9.3,-18.4,2.2,-,-,16013.2,119123
+signoff-05,2026-12-27,85354f4,grt,1.0,0.0,7.7,0,-,16039.4,119478
+signoff-05,2026-12-27,85354f4,route,-29.3,-55.9,0.8,-,0,16039.4,119478
+signoff-05,2026-12-27,85354f4,final,10.8,0.0,0.8,-,0,16039.4,119478

@@ -9,53 +9,51 @@ even sizes with a box and odd sizes with three-tap polyphase weights, and
 keeps levels of 32x32 and smaller on chip in a tail buffer. It is built in
 ASAP7 at 1.06 GHz as one flat block with twelve SRAM macros.
 
-![Layout before fill, run signoff-04](runs/signoff-04.png)
+![Layout before fill, run signoff-05](runs/signoff-05.png)
 
-The block is **not signed off**. Run signoff-04 built it from a clean
+The block is **not signed off**. Run signoff-05 built it from a clean
 checkout to GDS and ran the whole sign-off and the project's own checks on
 it in one pass: SIGNOFF FAIL, with 25 checks passed, mutants open and clocks
-failed. Setup, hold and the slew limit are met in both modes at every
-corner. The clocks check fails on one port register, clocked 0.15 ps beyond
-the port skew limit at SS, which was not on the pending list when the run
-began; it is now, and the whole sign-off run again on the same layout with
-that list ended SIGNOFF OPEN (mutants and clocks open). Of the project's
-own checks, RC correlation fails. The
-items that fail are below, in `runs/signoff-04.rst` and in
-`signoff/pending`.
+failed. Setup, hold, the slew limit and port skew (which failed in run
+signoff-04) are met in both modes at every corner. The clocks check fails
+on clock slew at the two reset synchronizer flops, 81.95 ps at TT against
+60 ps, which was not on the pending list when the run began; it is now. Of
+the project's own checks, RC correlation fails on M7 alone. The items that
+fail are below, in `runs/signoff-05.rst` and in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from run signoff-04 (`SIGNOFF_RECORD=1 make signoff` on a clean
-clone with an empty build folder, RTL of commit 30d146a, flow of commit
-e800858; the sign-off step read `signoff/pending` of commit d4c3fc8) unless
-the last column says otherwise. Closed in that run: the slew limit. Failed
-in it: port skew at SS and RC correlation.
+Figures come from run signoff-05 (`SIGNOFF_RECORD=1 make signoff` on a clean
+clone with an empty build folder at commit 85354f4, RTL of commit 30d146a)
+unless the last column says otherwise. Closed in that run: port skew, and
+the slack and split-extraction parts of RC correlation. Failed in it: clock
+slew at TT and M7's capacitance in RC correlation.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; clocks fails (port skew at SS), mutants open | signoff-04 |
-| Core clock at SS 0.63 V 100 C, 5% OCV, 28 ps | 943 ps | worst setup slack +13.8 ps | signoff-04 |
-| Hold, every corner and mode | 0 ps or better | +1.0 ps (FF) | signoff-04 |
-| Clock slew at clock pins, TT | 60 ps | 58.0 ps | signoff-04 |
-| Port registers near the mean clock arrival | 47.15 ps | fails at SS: 47.3 ps on 1 of 1,423 registers; 44.9 ps at TT, 44.7 ps at FF | signoff-04 |
-| Slew at every pin | 320 ps | 235 ps (FF) | signoff-04 |
-| Static IR drop | 2.5% | 2.04% | signoff-04 |
-| DRC (the flow's KLayout deck) | no new rule broken | pass, on the 91 of 451 windows drawn | signoff-04 |
-| Routing and LVS | no open, short or marker | pass; the router left no marker, and the routed repair stage changed nothing | signoff-04 |
-| Source texels per clock per lane | 1.9 or more | 2.013 at one lane | signoff-04 bench |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; clocks fails (clock slew at TT), mutants open | signoff-05 |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 28 ps | 943 ps | worst setup slack +10.7 ps | signoff-05 |
+| Hold, every corner and mode | 0 ps or better | +0.8 ps (FF) | signoff-05 |
+| Clock slew at clock pins, TT | 60 ps | fails: 81.95 ps on the 2 reset synchronizer flops; 58.3 ps on the next pin | signoff-05 |
+| Port registers near the mean clock arrival | 47.15 ps | 40.5 ps | signoff-05 |
+| Slew at every pin | 320 ps | 289.5 ps (SS, at `place15258/A`) | signoff-05 |
+| Static IR drop | 2.5% | 2.16% | signoff-05 |
+| DRC (the flow's KLayout deck) | no new rule broken | pass, on the 91 of 451 windows drawn | signoff-05 |
+| Routing and LVS | no open, short or marker | pass; the router left no marker, and the routed repair stage made 6 Vt swaps and routed nothing again | signoff-05 |
+| Source texels per clock per lane | 1.9 or more | 2.013 at one lane | signoff-05 bench |
 | Write response to dependent read | 5 cycles or fewer | 3 cycles in every run | signoff-04 bench |
-| Coverage, lines and branches | 90% | 99.2% and 98.8% | signoff-04 |
-| Mutants, all and control | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 | signoff-04 |
+| Coverage, lines and branches | 90% | 99.2% and 98.8% | signoff-05 |
+| Mutants, all and control | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 | signoff-05 |
 | Outline | 4:1 | core 397.44 x 99.36 um, die 401.76 x 103.68 um | signoff-04 |
-| Starting utilization | 52% | 51.0% at the floorplan, 55.0% routed | signoff-04 |
-| Cells, planned about 50,000 | ceiling 100,000 | 104,782 synthesized, 119,472 routed (without fill and taps), at one lane | signoff-04 |
-| SLVT share | 35% or less | 0.1% | signoff-04 |
-| Power at the workload | | 91.9 mW | signoff-04 |
-| Scan shift through all 8 chains | every bit | 14,771 flops, no wrong or unknown bit | signoff-04 |
-| Four-state reset simulation | no control output unknown | pass: every control output known after reset | signoff-04 |
-| RC correlation, total capacitance M2 to M7 | within 5% | fails: M2 to M6 within 2.1%, M7 +8.7% on 988 um of wire | signoff-04 |
-| RC correlation, global-route slack | 95% of 500 endpoints within 25 ps | fails: 93.4% within 25 ps, median -6.9 ps; the worst -33.1 ps, the estimate pessimistic | signoff-04 |
-| Stage margins cover the drift to sign-off | | pass: setup drift -14.7, -5.4 and -14.3 ps at place, cts and grt; hold drift 7.5 ps at grt over 10 | signoff-04 |
+| Starting utilization | 52% | 51.0% at the floorplan, 55.0% routed | signoff-05 |
+| Cells, planned about 50,000 | ceiling 100,000 | 104,782 synthesized, 119,478 routed (without fill and taps), at one lane | signoff-05 |
+| SLVT share | 35% or less | 0.2% | signoff-05 |
+| Power at the workload | | 91.8 mW | signoff-05 |
+| Scan shift through all 8 chains | every bit | 14,771 flops, no wrong or unknown bit | signoff-05 |
+| Four-state reset simulation | no control output unknown | pass: every control output known after reset | signoff-05 |
+| RC correlation, total capacitance M2 to M7 | within 5% | fails: M2 to M6 within 2.5%, M7 -6.3% on 1,267 um of wire | signoff-05 |
+| RC correlation, global-route slack | 95% of 500 endpoints within 25 ps | 98.2% within 25 ps, median -1.3 ps | signoff-05 |
+| Stage margins cover the drift to sign-off | | pass: setup drift -11.6, -20.0 and -9.7 ps at place, cts and grt; hold drift 6.9 ps at grt over 10 | signoff-05 |
 
 RTL freeze is declared at commit 30d146a (see `runs/rtl-freeze.rst`): 104,794
 synthesized cells of 13,356 um2, a core of 397.44 x 99.36 um (39,490 um2) and
@@ -92,18 +90,21 @@ The test command that CI runs is `make ci`.
 Each failed sign-off item and own check stands in `signoff/pending` with its
 figure and cause. In short:
 
-- Port skew: `u_line_buffer.captured[0]_reg`, which takes an SRAM read word,
-  is clocked 47.3 ps after the mean of the port registers at SS against
-  47.15 ps. Its leaf buffer hangs at the far end of a 28-load branch of the
-  line buffer's gated clock, shared with SRAM clock buffers. The tree stage
-  has no step that holds port registers to the mean arrival.
-- RC correlation: M7's capacitance is 8.7% over the extraction on its 988 um
-  of wire, and 93.4% of the 500 worst setup endpoints are within 25 ps
-  (95% needed), the global-route estimate being pessimistic by 25 to 33 ps
-  on filter channel registers, whose short nets read 10 to 20% more load
-  in the estimate. One net of the split extraction is 6.8% off sign-off's.
-  The causes of the M7 and split-extraction misses were not analysed; the
-  run's new per-layer values are committed for the next run.
+- Clock slew: the clock pins of both reset synchronizer flops have 81.95 ps
+  at TT against 60 ps (run signoff-05; 58.0 ps in run signoff-04 with the
+  same cells in the same places). Their leaf net joins them, at the west
+  edge, with six clock-domain crossing flops about 90 um away, although the
+  tree stage asks for clusters of at most 40 um. The flow measures no
+  clock-pin slew, and the routed repair can't mend a wire without routing
+  again. The same late clock gives the two worst setup endpoints at
+  sign-off (`m_axi_rready` and `m_axi_wvalid`, +10.7 and +13.9 ps). The
+  mend belongs in the tree stage: split such a leaf net and check clock-pin
+  slew there and at global route.
+- RC correlation: M7's capacitance is 6.3% under the extraction on its
+  1,267 um of wire; the flow's value came from run signoff-04, which read
+  8.7% the other way. M7's extracted capacitance per um moves from run to
+  run on so little wire, and why was not analysed. The slack comparison
+  (98.2% of 500 endpoints within 25 ps) and the split extraction pass.
 - Mutants: 25 of 30 caught against a bar of 26; the survivors are described
   in `signoff/pending`. Mutants 16 and 23 change their unit's data outputs
   while the valid is low (the unit-level miters of `scripts/mutant_proofs`
@@ -116,11 +117,12 @@ figure and cause. In short:
   in a probe with 21 hold buffers. The routed repair stage therefore mends
   setup by Vt swaps and adds a cell only where those leave a miss, at the
   cost of routing every net again. The cause inside the router was not found.
-- Hold at FF is met by 1.0 ps, and clock slew at TT is 58.0 ps against 60 ps.
-- The routed cell count (119,472) is above the ceiling of 100,000 that the
+- Hold at FF is met by 0.8 ps, and the worst pin slew is 289.5 ps against
+  320 ps (235 ps in run signoff-04).
+- The routed cell count (119,478) is above the ceiling of 100,000 that the
   limits name and about twice the planned 50,000. The filters alone are about
   60,000 cells at one lane (`runs/synth_lanes.rst`), and the tree stage added
-  8,220 hold buffers in run signoff-04, most of them, as in the run of
+  8,203 hold buffers in run signoff-05, most of them, as in the run of
   `runs/flow-05.rst`, on scan chain links between clock branches.
 - Detailed routing peaks at 36 to 40 GB, so two routing runs can't share
   this machine.
