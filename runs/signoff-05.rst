@@ -183,3 +183,51 @@ inside the router is still not known, so a routed repair that adds cells
 still falls back to routing every net again; this run needed none. Why
 detailed routing took 16 minutes longer than in run signoff-04 was not
 looked into.
+
+After the run, ``signoff run signoff/mipgen.toml`` was run once more, with
+every check, on the same layout and with the pending list of commit
+f4da27d, to its own ``--out`` folder and without ``--record``. It ended
+``SIGNOFF OPEN mipgen (not signed off): 26 passed; open: mutants, clocks``,
+so the pending list covers every item that fails and holds no row without
+a failure under it. The verdict of run signoff-05 stays the FAIL above.
+
+A probe of a mend for the clock slew miss
+-----------------------------------------
+
+The tree stage was run again as a probe, from this run's ``4_place.odb``
+through ``cts``, ``cts_repair`` and ``grt`` (not committed), with one added
+step after the tree builder: on each clock net, the register clock pins
+(clock gates and buffers aside) more than 40 um from the net's driver were
+grouped, each group within 40 um of its farthest pin, and each group got a
+``BUFx8`` at its centre, fed from the same net. It added 10 buffers for 38
+registers, three of them on the two ``clk_regs`` leaf nets (the reset
+synchronizer pair and two groups of six crossing flops).
+
+Both layouts were then read at global route by the same script (global
+route again, estimated parasitics, slew and arrival at the slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global route
+     - this run
+     - probe
+   * - worst setup / hold
+     - +0.9 / +8.1 ps
+     - -1.3 / +2.1 ps
+   * - worst register clock-pin slew
+     - 79.6 ps at ``u_reset_sync.u_first/CLK``, then 62.5 ps at ``u_line_buffer.captured[333]_reg``
+     - 44.0 ps
+   * - port registers beyond the routed repair's target (42.2 ps)
+     - 1: ``u_line_buffer.captured[0]_reg`` +54.6 ps
+     - 2: the same +56.1 ps, and ``u_axi_read.beat_count[1]_reg`` +55.4 ps (26.4 ps or less in this run)
+
+So the global-route estimate already showed the reset synchronizer's clock
+slew over the limit in this run, and no stage of the flow reads clock-pin
+slew. The distance rule mends the slew, but it also gave a lone port
+register a buffer of its own and took it at least 29 ps later, beyond what the
+routed repair's Vt step can take back. A mend to land picks the nets by
+their estimated clock-pin slew rather than by distance alone, keeps port
+registers on their leaf, and checks clock-pin slew at the tree and global
+route stages; it then needs another whole run.
+

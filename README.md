@@ -94,12 +94,14 @@ figure and cause. In short:
   at TT against 60 ps (run signoff-05; 58.0 ps in run signoff-04 with the
   same cells in the same places). Their leaf net joins them, at the west
   edge, with six clock-domain crossing flops about 90 um away, although the
-  tree stage asks for clusters of at most 40 um. The flow measures no
-  clock-pin slew, and the routed repair can't mend a wire without routing
-  again. The same late clock gives the two worst setup endpoints at
+  tree stage asks for clusters of at most 40 um. The routed repair can't
+  mend a wire without routing again. The same late clock gives the two worst setup endpoints at
   sign-off (`m_axi_rready` and `m_axi_wvalid`, +10.7 and +13.9 ps). The
-  mend belongs in the tree stage: split such a leaf net and check clock-pin
-  slew there and at global route.
+  global-route estimate already read 79.6 ps there at SS, but no stage reads
+  clock-pin slew. A probe of the tree stage that buffers registers far
+  from their clock driver took the worst clock-pin slew at global route to
+  44.0 ps, but pushed a lone port register beyond the port skew target
+  (`runs/signoff-05.rst`); the mend still has to be landed and run.
 - RC correlation: M7's capacitance is 6.3% under the extraction on its
   1,267 um of wire; the flow's value came from run signoff-04, which read
   8.7% the other way. M7's extracted capacitance per um moves from run to
