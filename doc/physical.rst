@@ -587,12 +587,13 @@ Run signoff-05 drifted within every margin as well: setup -11.6, -20.0 and
 -9.7 ps and hold -18.6, 1.4 and 6.9 ps at place, cts and grt. Those figures
 are worst against worst, and single endpoints drifted further. The outputs
 ``m_axi_wvalid`` and ``m_axi_rready``, on paths from the second reset
-synchronizer flop, read 38 to 42 ps more slack in the global-route estimate
-than in the extraction, because that flop's clock leaf is about 90 um long
-(see the clocks miss in that run's record). The flow's extraction of the
+synchronizer flop, whose clock comes at the far end of a leaf about 90 um
+long (see the clocks miss in that run's record), read 38 to 42 ps more
+slack in the global-route estimate than in the extraction; how much of that
+lies in the clock leaf was not measured. The flow's extraction of the
 routed layout put ``m_axi_wvalid`` at -29.3 ps, and five Vt swaps in the
 routed repair took it to +13.9 ps at sign-off. A margin does not cover such
-an endpoint; the long leaf has to go.
+an endpoint.
 
 The placement, tree and global-route repairs also hold every net to 32
 loads, a limit of the flow alone (sign-off's constraints set none). In run

@@ -101,10 +101,10 @@ asks the builder for clusters of at most 40 um. The net's driver and sinks
 stand where they stood in run signoff-04 (one sink 0.2 um apart), so the
 difference lies in its wires, which were not compared between the runs. The
 flow's extraction reads 84.9 ps of slew at SS at ``u_second/CLK`` after 27.5 ps of
-wire. The same late clock is behind the two worst setup endpoints at
-sign-off, ``m_axi_rready`` (+10.7 ps) and ``m_axi_wvalid`` (+13.9 ps), which
-start at ``u_second``; there the global-route estimate was 38 to 42 ps
-optimistic. The flow measures no clock-pin slew, and a wire can't be mended
+wire. The two worst setup endpoints at sign-off, ``m_axi_rready`` (+10.7
+ps) and ``m_axi_wvalid`` (+13.9 ps), start at ``u_second``; for them the
+global-route estimate was 38 to 42 ps optimistic, and how much of that lies
+in the clock leaf was not measured. The flow measures no clock-pin slew, and a wire can't be mended
 in the routed repair without routing again. The item now stands in
 ``signoff/pending``.
 

@@ -95,9 +95,10 @@ figure and cause. In short:
   same cells in the same places). Their leaf net joins them, at the west
   edge, with six clock-domain crossing flops about 90 um away, although the
   tree stage asks for clusters of at most 40 um. The routed repair can't
-  mend a wire without routing again. The same late clock gives the two worst setup endpoints at
-  sign-off (`m_axi_rready` and `m_axi_wvalid`, +10.7 and +13.9 ps). The
-  global-route estimate already read 79.6 ps there at SS, but no stage reads
+  mend a wire without routing again. The two worst setup endpoints at
+  sign-off (`m_axi_rready` and `m_axi_wvalid`, +10.7 and +13.9 ps) start at
+  the second of those flops. The global-route estimate already read 79.6 ps
+  of clock slew there at SS, but no stage reads
   clock-pin slew. A probe of the tree stage that buffers registers far
   from their clock driver took the worst clock-pin slew at global route to
   44.0 ps, but pushed a lone port register beyond the port skew target
