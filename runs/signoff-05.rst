@@ -19,9 +19,10 @@ Flow
 ----
 
 Placement gave the same figures as run signoff-04; the tree stage did not.
-Of the inputs of those stages, only the per-layer RC that run signoff-04's
-correlation wrote changed in value; which difference moved the tree stage
-was not looked into.
+Of what those stages read, only the per-layer RC that run signoff-04's
+correlation wrote changed in value (``flow/checks.tcl`` and
+``flow/settings.tcl`` gained procedures and settings that only the routed
+repair uses); which difference moved the tree stage was not looked into.
 Global routing left no overflow. Detailed routing took 72 minutes on 8
 threads (56 in run signoff-04) with a peak of 36.3 GB and left no marker.
 On the flow's extraction of the routed layout, two outputs missed setup
