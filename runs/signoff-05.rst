@@ -232,3 +232,8 @@ their estimated clock-pin slew rather than by distance alone, keeps port
 registers on their leaf, and checks clock-pin slew at the tree and global
 route stages; it then needs another whole run.
 
+No run is left going. This run's build keeps every stage's database; a
+mend in the tree stage restarts from ``4_place.odb``, and the probe above
+did so. Neither build folder is part of the repository, so a later session
+may have to build again from synthesis.
+
