@@ -241,7 +241,8 @@ proc limit_misses {} {
 # A register is on a port path when a timed path starts at a data port and
 # ends at it, or starts at it and ends at a data port (scan inputs and
 # outputs included). Clock ports are not data ports. Up to 1,000 paths are
-# read into each output, enough for the widest read-back multiplexer here.
+# read into each output, and an output that reaches the bound is an error; on
+# run signoff-05's global-route layout the most was 573, into ahb_hrdata[6].
 proc port_register_clock_pins {clock_ports} {
   set ports {}
   foreach port [get_ports *] {
@@ -257,12 +258,20 @@ proc port_register_clock_pins {clock_ports} {
     }
     dict set cells [get_full_name [get_cells -of_objects $pin]] 1
   }
-  foreach path [find_timing_paths -to $ports -path_delay max -group_path_count 1000000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+  set bound 1000
+  set counts {}
+  foreach path [find_timing_paths -to $ports -path_delay max -group_path_count 1000000 -endpoint_path_count $bound -unique_paths_to_endpoint] {
+    dict incr counts [get_full_name [get_property $path endpoint]]
     set pin [get_property $path startpoint]
     if {[get_property $pin is_port]} {
       continue
     }
     dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  dict for {port count} $counts {
+    if {$count >= $bound} {
+      error "port_register_clock_pins: $count paths into $port reach the bound of $bound, so registers may be missed"
+    }
   }
   set pins {}
   foreach name [dict keys $cells] {
@@ -353,7 +362,9 @@ proc mend_port_skew {port_pins targets} {
         continue
       }
       set old [[$inst getMaster] getName]
-      regexp {_ASAP7_75t_([A-Z]+)$} $old -> vt
+      if {![regexp {_ASAP7_75t_([A-Z]+)$} $old -> vt]} {
+        continue
+      }
       set steps [expr {$offset > 0 ? $faster : $slower}]
       if {![dict exists $steps $vt]} {
         continue
@@ -388,4 +399,110 @@ proc port_skew_targets {} {
     dict set targets [get_full_name $clock] [expr {$limit - $::port_skew_margin}]
   }
   return $targets
+}
+
+# Register clock pins by late slew, the slowest first
+# Returns {slew_ps pin} for each register clock pin (clock gates included,
+# macros aside), pin as a timing object. Slew is the worst over the loaded
+# corners, so the slow corner's.
+proc register_clock_slews {} {
+  set rows {}
+  foreach pin [get_pins -hierarchical */CLK -filter "is_register_clock == 1"] {
+    lappend rows [list [get_property $pin slew_max] $pin]
+  }
+  return [lsort -real -decreasing -index 0 $rows]
+}
+
+# Clock nets with a register clock pin over a slew target
+# Returns {net slew_ps pin} (net as a database object, pin its slowest
+# register clock pin) for each such net, the slowest first.
+proc clock_nets_over_slew {target} {
+  set seen {}
+  set nets {}
+  foreach row [register_clock_slews] {
+    lassign $row slew pin
+    if {$slew <= $target} {
+      break
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    lappend nets [list $net $slew $pin]
+  }
+  return $nets
+}
+
+# Register clock pins far from their net's driver, in groups
+# Pins (clock gates, clock buffers and macros aside) more than reach um
+# (Manhattan) from the driver are grouped, the farthest first, each group
+# within reach of its first pin. Returns a list of groups of {iterm x y}.
+proc far_register_groups {net reach} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    return {}
+  }
+  lassign [$driver getAvgXY] found dx dy
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [$master getName] in $::clock_buffers || [string match ICG* [$master getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]
+    if {$distance > $reach} {
+      lappend far [list $distance $iterm $x $y]
+    }
+  }
+  set groups {}
+  set far [lsort -real -decreasing -index 0 $far]
+  while {[llength $far]} {
+    lassign [lindex $far 0] distance seed sx sy
+    set group {}
+    set rest {}
+    foreach entry $far {
+      lassign $entry distance iterm x y
+      if {(abs($x - $sx) + abs($y - $sy)) / double($dbu) <= $reach} {
+        lappend group [list $iterm $x $y]
+      } else {
+        lappend rest $entry
+      }
+    }
+    lappend groups $group
+    set far $rest
+  }
+  return $groups
+}
+
+# Report the slowest register clock pins and how many stand over the tree's target
+proc report_register_clock_slews {count report} {
+  set rows [register_clock_slews]
+  if {$rows eq {}} {
+    error "report_register_clock_slews: no register clock pin"
+  }
+  set over 0
+  foreach row $rows {
+    if {[lindex $row 0] > $::tree_clock_slew_target} {
+      incr over
+    }
+  }
+  set stream [open $report w]
+  puts $stream "Register clock pin slew, worst of the loaded corners (ps); target $::tree_clock_slew_target"
+  puts $stream "[llength $rows] pins, $over over the target"
+  foreach row [lrange $rows 0 [expr {$count - 1}]] {
+    puts $stream [format "%8.1f  %s" [lindex $row 0] [get_full_name [lindex $row 1]]]
+  }
+  close $stream
+  puts "clock slew: worst register clock pin [format %.1f [lindex $rows 0 0]] ps at [get_full_name [lindex $rows 0 1]], $over of [llength $rows] over $::tree_clock_slew_target ps"
 }

@@ -51,6 +51,13 @@ set slvt_share_limit 0.35
 # On run signoff-04's routed layout the flow read the one register over it
 # (u_line_buffer.captured[0]_reg, the head of a scan chain) 54.3 ps from the
 # mean, where sign-off read 47.3 ps, so the margin is taken on the flow's figure.
+# Register clock pin slew target for the tree and global-route stages, slow corner
+# Sign-off's limit is 60 ps at TT on the routed layout. In run signoff-05 the
+# tree stage's placement estimate read 75.7 ps on the reset synchronizer pair
+# and 54.2 ps on u_line_buffer.captured[461]_reg, where sign-off read 82.0 ps
+# and 58.3 ps (captured[267]): up to 8% more on the routed wires, so 45 ps here
+# keeps about 15% in hand.
+set tree_clock_slew_target 45
 set port_skew_share 0.05
 set port_skew_floor 30
 set port_skew_margin 5
