@@ -237,6 +237,28 @@ the same leaf buffer (the flow's figure fell from 56.3 to 43.8 ps, 1.6 ps
 beyond its target, since the buffer has no faster Vt), and sign-off read a
 port skew of 40.5 ps at most.
 
+Sign-off limits the clock slew at every register clock pin to 60 ps at TT.
+The tree builder's clusters are asked to stay within 40 um, but a leaf net
+that takes the last few sinks of a region can still stretch further: in run
+signoff-05 the net ``clknet_1_1__leaf_clk_regs`` joined the reset
+synchronizer pair at the west edge with six crossing flops about 90 um away,
+and sign-off read 82 ps on the pair. The tree stage therefore reads every
+register clock pin's slew on the placement estimate at the slow corner
+once the tree is built. On each net whose slowest pin is over 45 ps, each
+group of registers more than 40 um from the net's driver (clock gates,
+clock buffers and macros aside) gets a ``BUFx8`` of its own at its centre,
+fed from the same net. Nets under the target are left alone: a first trial
+that mended every net with a far register moved a lone port register 55 ps
+from its clock's mean arrival. The tree and global-route stages write the 20
+slowest pins to ``cts_tree_clock_slew.rpt`` and ``grt_clock_slew.rpt``.
+From run signoff-05's placement the step mended three nets with four
+buffers for 21 registers; the worst pin fell from 75.7 to 41.6 ps at the
+tree stage and to 43.7 ps after the global-route repair. A probe that
+routes that stage's database again and reads the global-route estimate read
+44.3 ps, where run signoff-05's global-route database had read 79.6 ps; the
+port registers stood as before, with one (``u_line_buffer.captured[0]_reg``,
+55.2 ps from the mean) for the routed repair's port register step.
+
 The ``hclk`` tree stays in the west column, where all of its registers are.
 Clock wires are estimated on M5, whose 19 ohm/um is closer to the tree's real
 wires than the platform's average of 51 ohm/um. Clock buffers are LVT
