@@ -235,7 +235,8 @@ check alone (``signoff run --only clocks``) then read a port skew of 39.8
 ps, and every port skew item passed. In run signoff-05 the step swapped
 the same leaf buffer (the flow's figure fell from 56.3 to 43.8 ps, 1.6 ps
 beyond its target, since the buffer has no faster Vt), and sign-off read a
-port skew of 40.5 ps at most.
+port skew of 40.5 ps at most; in run signoff-06 the same swap took the
+flow's figure from 57.8 to 45.1 ps, and sign-off read 41.9 ps at FF.
 
 Sign-off limits the clock slew at every register clock pin to 60 ps at TT.
 The tree builder's clusters are asked to stay within 40 um, but a leaf net
@@ -257,7 +258,10 @@ tree stage and to 43.7 ps after the global-route repair. A probe that
 routes that stage's database again and reads the global-route estimate read
 44.3 ps, where run signoff-05's global-route database had read 79.6 ps; the
 port registers stood as before, with one (``u_line_buffer.captured[0]_reg``,
-55.2 ps from the mean) for the routed repair's port register step.
+55.2 ps from the mean) for the routed repair's port register step. In run
+signoff-06, which ran the step from the same placement, sign-off read 37.1
+ps at the slowest register clock pin at TT and 10.0 ps at the reset
+synchronizer pair.
 
 The ``hclk`` tree stays in the west column, where all of its registers are.
 Clock wires are estimated on M5, whose 19 ohm/um is closer to the tree's real
@@ -616,6 +620,12 @@ lies in the clock leaf was not measured. The flow's extraction of the
 routed layout put ``m_axi_wvalid`` at -29.3 ps, and five Vt swaps in the
 routed repair took it to +13.9 ps at sign-off. A margin does not cover such
 an endpoint.
+
+Run signoff-06, whose tree stage mends slow clock leaves, drifted within
+every margin: setup -17.2, -9.8 and -12.6 ps and hold -21.1, 3.4 and 5.2 ps
+at place, cts and grt. The path from the second reset synchronizer flop to
+``m_axi_rready`` ended at +70.5 ps at sign-off (SS), against +10.7 ps in
+run signoff-05; that path's estimate error in this run was not measured.
 
 The placement, tree and global-route repairs also hold every net to 32
 loads, a limit of the flow alone (sign-off's constraints set none). In run

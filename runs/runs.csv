@@ -31,3 +31,8 @@ signoff-05,2026-12-27,85354f4,cts,-9.3,-18.4,2.2,-,-,16013.2,119123
 signoff-05,2026-12-27,85354f4,grt,1.0,0.0,7.7,0,-,16039.4,119478
 signoff-05,2026-12-27,85354f4,route,-29.3,-55.9,0.8,-,0,16039.4,119478
 signoff-05,2026-12-27,85354f4,final,10.8,0.0,0.8,-,0,16039.4,119478
+signoff-06,2026-12-27,d5ebf7f,place,-0.9,-2.6,-17.8,-,-,15033.3,109757
+signoff-06,2026-12-27,d5ebf7f,cts,6.5,0.0,6.7,-,-,16015.2,119144
+signoff-06,2026-12-27,d5ebf7f,grt,3.7,0.0,8.5,0,-,16040.0,119479
+signoff-06,2026-12-27,d5ebf7f,route,16.3,0.0,3.5,-,0,16040.0,119479
+signoff-06,2026-12-27,d5ebf7f,final,16.3,0.0,3.3,-,0,16040.0,119479
