@@ -38,7 +38,7 @@ def main():
     # Append, writing the header for a new table
     new = not args.table.exists()
     with args.table.open("a", newline="") as stream:
-        writer = csv.DictWriter(stream, fieldnames=COLUMNS)
+        writer = csv.DictWriter(stream, fieldnames=COLUMNS, lineterminator="\n")
         if new:
             writer.writeheader()
         writer.writerow(row)
