@@ -168,7 +168,12 @@ with 28 endpoints 25 to 33 ps under the extraction, 16 in ``u_hfilter``'s
 filter channels 2 and 3 and 12 in ``u_vfilter``'s weight generator. Why
 either moved was not analysed. The run wrote new per-layer values to
 ``scripts/rc_correlation/layer_rc.tcl`` (M7 0.1540 fF/um, M6 0.1777, the
-rest within 0.5% of the old), which are committed with this record.
+rest within 0.5% of the old; the "Corrected layer RC" lines of the report
+excerpt). They are not committed: the repository keeps the values that
+this run's flow read, so that every file the flow and sign-off read at the
+landed commit is the one this run read. Since M7's value has missed by 6
+to 9% either way on the value of the run before, the new values would not
+be expected to close that part.
 Excerpts: ``rc_correlation.rpt`` and ``stage_drift.rpt`` in
 ``runs/signoff-06/``.
 
