@@ -24,7 +24,9 @@ estimate). The open items are below, in `runs/signoff-06.rst` and in
 
 Figures come from run signoff-06 (`SIGNOFF_RECORD=1 make signoff` on a clean
 clone with an empty build folder at commit d5ebf7f, RTL of commit 30d146a)
-unless the last column says otherwise. Closed in that run: clock slew at
+unless the last column says otherwise; from that commit to the landed one
+only documents, run records, `signoff/pending` and the run-table script
+changed. Closed in that run: clock slew at
 TT, which failed in run signoff-05. Failed in it: RC correlation, on M7's
 capacitance and now on the slack estimate too.
 
@@ -113,7 +115,7 @@ figure and cause. In short:
   320 ps. Port skew is met by 5.2 ps (41.9 ps against 47.15 ps at FF) on
   `u_line_buffer.captured[0]_reg`, whose leaf buffer the routed repair has
   already swapped to SLVT, the fastest Vt.
-- The tree stage's clock slew step (`doc/physical.rst`, "Clock plan")
+- The tree stage's clock slew step (physical design guide, "Clock plan")
   selects nets on the placement estimate at the slow corner with 15 ps in
   hand against sign-off's limit at TT; that margin rests on the figures of
   runs signoff-05 and signoff-06 only.
