@@ -174,9 +174,9 @@ from the launching clock pin is 28 to 30 ps (3.5%) slower in the estimate,
 every stage a little, with pin loads 5 to 20% over the extracted ones; the
 launching clock arrives 31 to 42 ps later and the capturing one 26 to 35 ps
 later, which costs 3 to 8 ps more. The ``clk`` port's net alone is
-estimated at 47.2 fF against 36.7 fF extracted (20 ps at the port). Why the
-estimated loads ran higher on these paths in this run than in the last was
-not analysed. The run wrote new per-layer values to
+estimated at 47.2 fF against 36.7 fF extracted (20 ps at the port). Why
+this run's estimate is more pessimistic than run signoff-05's was not
+analysed. The run wrote new per-layer values to
 ``scripts/rc_correlation/layer_rc.tcl`` (M7 0.1540 fF/um, M6 0.1777, the
 rest within 0.5% of the old; the "Corrected layer RC" lines of the report
 excerpt). They are not committed: the repository keeps the values that
