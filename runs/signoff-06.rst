@@ -171,7 +171,8 @@ timed again after the run, each in a session like the check's two (the
 check's global-route estimate on the per-layer RC that the run read, and
 sign-off's SPEF), with the full path reported. On all three, the data path
 from the launching clock pin is 28 to 30 ps (3.5%) slower in the estimate,
-every stage a little, with pin loads 5 to 20% over the extracted ones; the
+every stage a little, with the loads that its stages drive a median of 11
+to 12% over the extracted ones (0 to 50% on single stages); the
 launching clock arrives 31 to 42 ps later and the capturing one 26 to 35 ps
 later, which costs 3 to 8 ps more. The ``clk`` port's net alone is
 estimated at 47.2 fF against 36.7 fF extracted (20 ps at the port). Why
@@ -200,6 +201,9 @@ the clocks check's own table) the reset synchronizer pair's clock pins have
 ``u_fetch.g_unpack[0].u_unpack_texel`` at 36.3 to 37.1 ps, then
 ``u_axi_read.beat_count[1]_reg`` at 36.1 ps.
 
-No run is left going. This run's build keeps every stage's database, but
-the build folder is not part of the repository, so a later session may
-have to build again from synthesis.
+No run is left going. This run's build keeps every stage's database; the
+next change restarts from the saved database of the stage before the first
+one whose inputs it changes (the content stamps decide), for a tree-stage
+change from ``4_place.odb`` as in the probe before this run. The build
+folder is not part of the repository, so a later session may have to build
+again from synthesis.
