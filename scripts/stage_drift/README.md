@@ -58,17 +58,28 @@ which matches sign-off's, so an endpoint beyond the percentile that misses
 there is repaired before sign-off. The check lists those endpoints by name
 so that you can see them.
 
-Drift of the 500 worst endpoints, in ps, from runs signoff-04, -05 and -06,
-with the margins that follow from the rule:
+Drift of the 500 worst endpoints, in ps, from runs signoff-04 to -07, with
+the margins that follow from the rule. Runs signoff-04 to -06 set the
+margins of run signoff-07; run signoff-07, with the clock entry buffers and
+the gates and leaves of the present tree, drifted beyond them on setup, and
+its figures set the present margins:
 
-| Stage | Side | p99 signoff-04 | p99 signoff-05 | p99 signoff-06 | Worst of signoff-06 | Old margin | Margin |
+| Stage | Side | p99 signoff-04 | p99 signoff-05 | p99 signoff-06 | p99 signoff-07 | Margin of run signoff-07 | Margin |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| place | setup | 74.4 | 86.1 | 76.2 | 251.1 | 0 | 87 |
-| place | hold | 48.3 | 52.5 | 45.5 | 52.5 | 0 | 53 |
-| cts | setup | 14.8 | 22.3 | 18.1 | 35.0 | 10 | 23 |
-| cts | hold | 15.3 | 17.7 | 14.2 | 18.8 | 15 | 18 |
-| grt | setup | 1.1 | 2.4 | -1.4 | 0.9 | 5 | 5 |
-| grt | hold | 11.8 | 13.7 | 13.0 | 14.9 | 10 | 14 |
+| place | setup | 74.4 | 86.1 | 76.2 | 109.7 | 87 | 110 |
+| place | hold | 48.3 | 52.5 | 45.5 | 35.3 | 53 | 53 |
+| cts | setup | 14.8 | 22.3 | 18.1 | 52.7 | 23 | 53 |
+| cts | hold | 15.3 | 17.7 | 14.2 | 12.3 | 18 | 18 |
+| grt | setup | 1.1 | 2.4 | -1.4 | 39.9 | 5 | 40 |
+| grt | hold | 11.8 | 13.7 | 13.0 | 10.6 | 14 | 14 |
+
+In run signoff-07 the endpoints beyond the old setup margins are the
+write-back registers behind `m_axi_wready` (`u_write_back.m_axi_wdata`,
+`w_hold_data`, `tag_room_reg`, `write_idle_reg`), whose input budget counts
+from the port reference register. They kept 50 to 80 ps of slack at global
+route and 12 to 37 ps at sign-off. Why the estimates of the tree and
+global-route stages move further from the extraction on these paths with
+that run's tree was not analysed.
 
 Placement repairs no hold, because its clocks are ideal. Its hold margin
 is held against the estimate only, and the tree stage's hold repair is the
@@ -113,11 +124,11 @@ hour, when a table, summary or sign-off figure is missing or holds a line
 that cannot be read, when a judged endpoint is not timed at a stage, and
 when a session's worst slack is not the stage's.
 
-The earlier runs are listed in `DRIFT_RUNS`, by default the three runs
+The earlier runs are listed in `DRIFT_RUNS`, by default the four runs
 above. Each is a folder with a `stage_endpoints.tsv`, which holds the
 judged endpoints' slack at sign-off and at each stage. To keep a run, run
 `make stage-drift DRIFT_KEEP=runs/NAME`. The tables in
-`runs/signoff-04` to `-06` were written by `stage_drift.py --keep` from
+`runs/signoff-04` to `-07` were written by `stage_drift.py --keep` from
 each run's stage databases and sign-off timing, with the sessions run from
 that run's own checkout.
 
