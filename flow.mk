@@ -57,7 +57,7 @@ route: $(FLOW_BUILD)/7_route.odb
 eco: $(FLOW_BUILD)/7_eco.odb
 final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.png
 gds: $(FLOW_BUILD)/final.gds
-views: $(FLOW_BUILD)/views/$(BLOCK)_slow.lib $(FLOW_BUILD)/views/$(BLOCK)_fast.lib
+views: $(addprefix $(FLOW_BUILD)/views/$(BLOCK)_,slow.lib typical.lib fast.lib func.sdc shift.sdc) $(FLOW_BUILD)/views/$(BLOCK).gds
 
 $(FLOW_BUILD)/1_synth.v: $(call stamp,flow/synth.tcl flow/settings.tcl $(BLOCK_DIR)/block.tcl $(TECH_BUILD)/setup.tcl $(RTL_FILES))
 	mkdir -p $(FLOW_LOGS)
@@ -109,6 +109,15 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(TECH_BUILD)/klayout.lyt
 # Hand-off views, a session for each corner
 $(FLOW_BUILD)/views/$(BLOCK)_%.lib: $(call stamp,flow/views.tcl $(OPEN_SCRIPTS) $(SDC_FILES)) $(FLOW_BUILD)/final.odb
 	set -o pipefail; VIEW_CORNER=$* openroad -no_init -exit flow/views.tcl 2>&1 | tee $(FLOW_LOGS)/views_$*.log
+
+# Hand-off layout, the final GDS with the cells' layouts merged
+$(FLOW_BUILD)/views/$(BLOCK).gds: $(FLOW_BUILD)/final.gds
+	mkdir -p $(dir $@)
+	cp $< $@
+
+# Hand-off constraints, a session for each mode
+$(FLOW_BUILD)/views/$(BLOCK)_%.sdc: $(call stamp,flow/views_sdc.tcl $(OPEN_SCRIPTS) $(SDC_FILES)) $(FLOW_BUILD)/final.odb
+	set -o pipefail; VIEW_MODE=$* openroad -no_init -exit flow/views_sdc.tcl 2>&1 | tee $(FLOW_LOGS)/views_$*.log
 
 # Layout pictures
 $(FLOW_BUILD)/%.png: $(call stamp,flow/image.tcl) $(FLOW_BUILD)/%.odb

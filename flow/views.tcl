@@ -24,11 +24,12 @@ set_drive 0 [all_inputs]
 write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
 puts "views: wrote $view_dir/${design}_$corner.lib"
 
-# Abstract, netlist, parasitics and constraints once
+# Abstract, netlist and parasitics once
+# Sign-off extracts the layout once, with one rule file, and times SS, TT and
+# FF on that extraction, so one SPEF serves every corner.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
   file copy -force $build_dir/final.v $view_dir/$design.v
   file copy -force $build_dir/final.spef $view_dir/$design.spef
-  file copy -force $build_dir/final.sdc $view_dir/$design.sdc
-  puts "views: wrote $view_dir/$design.lef, $design.v, $design.spef and $design.sdc"
+  puts "views: wrote $view_dir/$design.lef, $design.v and $design.spef"
 }

@@ -47,6 +47,7 @@ step "four-state reset simulation" make reset-xsim
 step "clock tree slew at every pin" make clock-slew
 step "RC correlation" make rc-correlation
 step "stage margins" make stage-drift
+step "hand-off views read back" make views-check
 
 echo "signoff.sh: $passed passed, $failed failed"
 for name in "${failures[@]}"; do

@@ -9,7 +9,7 @@ echo "views-check: views from $views"
 
 # Check each corner in turn
 failed=0
-for corner in slow fast; do
+for corner in slow typical fast; do
   log=$work/$corner.log
   echo "views-check: $corner corner, log in $log"
   VIEWS_CORNER=$corner timeout 900 openroad -no_init -exit -threads 1 scripts/views_check/views_check.tcl > "$log" 2>&1
@@ -28,6 +28,6 @@ done
 if [ "$failed" -eq 0 ]; then
   echo "PASS views-check $views"
 else
-  echo "FAIL views-check $views: $failed of 2 corners failed"
+  echo "FAIL views-check $views: $failed of 3 corners failed"
   exit 1
 fi

@@ -6,7 +6,7 @@ work=${VIEWS_WORK:-build/checks/test-views-check}
 corner=slow
 mkdir -p "$work"
 echo "test: views from $views, $corner corner"
-for file in mipgen.lef mipgen_$corner.lib mipgen.sdc mipgen.v; do
+for file in mipgen.lef mipgen_$corner.lib mipgen_func.sdc mipgen_shift.sdc mipgen.v; do
   if [ ! -f "$views/$file" ]; then
     echo "test: $views/$file is missing"
     echo "0 passed, 1 failed"
@@ -22,7 +22,7 @@ echo "test: outline held at the abstract's $outline um"
 copy() {
   rm -rf "$work/$1"
   mkdir -p "$work/$1"
-  for file in mipgen.lef mipgen_$corner.lib mipgen.sdc mipgen.v; do
+  for file in mipgen.lef mipgen_$corner.lib mipgen_func.sdc mipgen_shift.sdc mipgen.v; do
     ln -s "$(readlink -f "$views/$file")" "$work/$1/$file"
   done
 }
@@ -100,10 +100,16 @@ rm "$work/netlist_port/mipgen.v"
 python3 scripts/views_check/damage.py drop-port "$views/mipgen.v" "$work/netlist_port/mipgen.v" --pin ahb_hsel
 run_case netlist_port "miss: ahb_hsel is a pin of the abstract but not a port of the netlist view"
 
-# View SDC missing
+# Shift mode's view SDC missing
 copy no_sdc
-rm "$work/no_sdc/mipgen.sdc"
-run_case no_sdc "mipgen.sdc is missing"
+rm "$work/no_sdc/mipgen_shift.sdc"
+run_case no_sdc "mipgen_shift.sdc is missing"
+
+# Function mode's view SDC that still sources a tool's helper
+copy sourced_sdc
+rm "$work/sourced_sdc/mipgen_func.sdc"
+{ echo "source /opt/signoff/sdc.tcl"; cat "$views/mipgen_func.sdc"; } > "$work/sourced_sdc/mipgen_func.sdc"
+run_case sourced_sdc "miss: mipgen_func.sdc sources a file: source /opt/signoff/sdc.tcl"
 
 # Limits file with a line that the reader does not know
 copy bad_limits

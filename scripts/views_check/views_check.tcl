@@ -157,15 +157,16 @@ source $setup_script
 source $suppress_script
 set block_lef $view_dir/$design.lef
 set block_lib $view_dir/${design}_$corner.lib
-set block_sdc $view_dir/$design.sdc
+set block_sdc $view_dir/${design}_func.sdc
+set shift_sdc $view_dir/${design}_shift.sdc
 set block_netlist $view_dir/$design.v
-foreach path [concat [list $tech_lef $block_lef $block_lib $block_sdc $block_netlist] $cell_lefs $libs($corner)] {
+foreach path [concat [list $tech_lef $block_lef $block_lib $block_sdc $shift_sdc $block_netlist] $cell_lefs $libs($corner)] {
   if {![file exists $path]} {
     fail_now "$path is missing"
   }
 }
 puts "views-check: $corner corner, views from [file normalize $view_dir]"
-puts "views-check: read [file tail $tech_lef], [file tail $block_lef], [file tail $block_lib], [file tail $block_sdc], [file tail $block_netlist]"
+puts "views-check: read [file tail $tech_lef], [file tail $block_lef], [file tail $block_lib], [file tail $block_sdc], [file tail $shift_sdc], [file tail $block_netlist]"
 
 # Read the technology, the abstract and the timing views
 read_lef $tech_lef
@@ -325,7 +326,25 @@ dict for {name direction} $lef_pins {
   }
 }
 
-# Read the view SDC for what integration can reuse
+# Each mode's view SDC must stand alone: no file sourced, no helper of a tool
+foreach view_sdc [list $block_sdc $shift_sdc] {
+  set stream [open $view_sdc]
+  set view_text [read $stream]
+  close $stream
+  foreach line [regexp -all -inline -line {^\s*source\s+.*$} $view_text] {
+    miss "[file tail $view_sdc] sources a file: [string trim $line]"
+  }
+  foreach word {at_mean_arrival mean_clock_arrival clock_arrival} {
+    if {[string first $word $view_text] >= 0} {
+      miss "[file tail $view_sdc] calls $word, a helper that the view does not carry"
+    }
+  }
+  if {![regexp {create_clock} $view_text]} {
+    miss "[file tail $view_sdc] creates no clock"
+  }
+}
+
+# Read the function mode's view SDC for what integration can reuse
 set stream [open $block_sdc]
 set sdc_text [read $stream]
 close $stream
@@ -336,10 +355,7 @@ foreach {line value ports} [regexp -all -inline {set_case_analysis (\d) \[get_po
 set reference_pins [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]*\}\]} $sdc_text]]
 if {[llength $reference_pins]} {
   set count [regexp -all {\-reference_pin} $sdc_text]
-  note "view SDC: $count port delays are set against [llength $reference_pins] internal register clock pins (-reference_pin), which the abstract and the Liberty model do not contain"
-}
-foreach line [regexp -all -inline -line {^\s*source\s+.*$} $sdc_text] {
-  note "view SDC sources a file: [string trim $line]"
+  note "[file tail $block_sdc]: $count port delays are set against [llength $reference_pins] internal register clock pins (-reference_pin), which the abstract and the Liberty model do not contain"
 }
 
 # Constrain the top with the block's port budgets
