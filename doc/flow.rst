@@ -189,11 +189,11 @@ stops on a name in it that matches nothing.
      - streams the layout with the cells' GDS, leaving the SRAM macros abstract since they have none
      - a KLayout error
    * - ``views``
-     - ``flow/views.tcl``
-     - ``final.odb``, ``final.spef``
-     - ``views/NAME_slow.lib``, ``views/NAME_fast.lib``, the LEF abstract, netlist, SPEF and SDC
-     - writes a timing model in a session for each corner
-     - a session error
+     - ``flow/views.tcl``, ``flow/views_sdc.tcl``
+     - ``final.odb``, ``final.spef``, ``final.gds``
+     - ``views/NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``, ``NAME_func.sdc``, ``NAME_shift.sdc``, the LEF abstract, netlist, SPEF and GDS
+     - writes a timing model in a session for each corner, and each mode's constraints with ``write_sdc`` in a session of its own with SS, TT and FF loaded
+     - a session error, a written SDC that still sources a file or calls the port-budget helper, or creates no clock
 
 The route stage logs the router's markers (``route: N violations left by
 the router``) and goes on, and neither routed stage stops on its antenna
@@ -398,14 +398,21 @@ endpoints at sign-off and times each stage database again as the stage
 timed it.
 
 Each margin covers the 99th percentile (nearest rank) of that drift. It is
-the largest 99th percentile of runs signoff-04, -05 and -06, rounded up to a
-whole ps, and never below the margin that the flow repaired to in those
-runs, because the drift was measured on layouts repaired to it. The worst
+the largest 99th percentile of runs signoff-04 to -07, rounded up to a whole
+ps, and never below the margin that the flow repaired to in those runs,
+because the drift was measured on layouts repaired to it. The worst
 endpoint is not the basis. It is a single path (251.1 ps at placement in run
 signoff-06), a margin costs repair on every endpoint of the stage, and the
 routed repair mends setup and hold again on its own extraction, which
 matches sign-off's. The stage margin guide (Margins and the rule) gives the
-reasoning and the percentiles of run signoff-06.
+reasoning.
+
+Runs signoff-04 to -06 set the margins that run signoff-07 was built with
+(87, 23 and 5 ps of setup). Run signoff-07, the first with the entry
+buffers at the clock ports and the present gates and leaves, drifted beyond
+them on setup, on the write-back registers behind ``m_axi_wready``, whose
+input budget counts from the port reference register. Its drift sets the
+present setup margins.
 
 .. list-table::
    :header-rows: 1
@@ -415,56 +422,56 @@ reasoning and the percentiles of run signoff-06.
      - p99, signoff-04
      - p99, signoff-05
      - p99, signoff-06
-     - Worst, signoff-06
-     - Repaired to in those runs
+     - p99, signoff-07
+     - Margin of signoff-07
      - Margin
    * - place
      - setup
      - 74.4 ps
      - 86.1 ps
      - 76.2 ps
-     - 251.1 ps
-     - 0 ps
+     - 109.7 ps
      - 87 ps
+     - 110 ps
    * - place
      - hold
      - 48.3 ps
      - 52.5 ps
      - 45.5 ps
-     - 52.5 ps
-     - none
+     - 35.3 ps
+     - 53 ps
      - 53 ps
    * - cts
      - setup
      - 14.8 ps
      - 22.3 ps
      - 18.1 ps
-     - 35.0 ps
-     - 10 ps
+     - 52.7 ps
      - 23 ps
+     - 53 ps
    * - cts
      - hold
      - 15.3 ps
      - 17.7 ps
      - 14.2 ps
-     - 18.8 ps
-     - 15 ps
+     - 12.3 ps
+     - 18 ps
      - 18 ps
    * - grt
      - setup
      - 1.1 ps
      - 2.4 ps
      - -1.4 ps
-     - 0.9 ps
+     - 39.9 ps
      - 5 ps
-     - 5 ps
+     - 40 ps
    * - grt
      - hold
      - 11.8 ps
      - 13.7 ps
      - 13.0 ps
-     - 14.9 ps
-     - 10 ps
+     - 10.6 ps
+     - 14 ps
      - 14 ps
 
 ``flow/settings.tcl`` reads the margins from
@@ -475,7 +482,7 @@ estimate only. The tree stage repairs setup and hold to its margins. The
 global-route stage does the same and keeps 10 ps more hold at the SRAM
 inputs, set in that session as extra hold uncertainty on the macros' clock
 pins. ``make stage-drift`` fails when the 99th percentile of the run or of
-an earlier run in ``DRIFT_RUNS`` (by default runs signoff-04 to -06) lies
+an earlier run in ``DRIFT_RUNS`` (by default runs signoff-04 to -07) lies
 above its margin, and when a session, table or figure is missing or can't
 be read. ``make stage-drift DRIFT_KEEP=runs/NAME`` keeps a run's endpoint
 table for later checks.
