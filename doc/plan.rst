@@ -12,8 +12,10 @@ The block is one flat level in ASAP7 with twelve SRAM macros. The core clock
 ``clk`` runs at 1.06 GHz (943 ps) at SS, 0.63 V, 100 C, and the fabric clock
 ``hclk`` at 500 MHz, asynchronous to it. What is seen at the ports and
 registers is given in the interface specification (the companion document
-*Tenrec-MIPGEN interface*). This document covers the function, the
-arithmetic, the units and the physical plan.
+*Tenrec-MIPGEN interface*). This document gives the function, the
+arithmetic, the units, the size and the outline. The floorplan, power grid,
+clock trees and timing budgets are derived in the physical design guide
+(*Tenrec-MIPGEN physical design*).
 
 Normal operation
 ----------------
@@ -255,18 +257,6 @@ The vertical filter works on one texel a clock half of the time, because
 the horizontal filter delivers one new half-width row every 256 clocks and
 each output row needs two of them. At two lanes every rate doubles.
 
-Size
-~~~~
-
-The plan set ``LANES`` from the first full synthesis, within 1 to 2, to come
-nearest 50,000 placed cells. At two lanes the block synthesized to 164,968
-cells, with 54,713 in the horizontal and 53,748 in the vertical filter,
-because one exact three-tap FP16 channel takes about 7,000 cells (three
-11 x 15 bit multipliers and seven pipeline stages). The block is therefore
-built at one lane, which halves both filters, the unpackers and the
-encoders. The counts by unit and the decision are in the run record of the
-first full synthesis.
-
 Latencies
 ~~~~~~~~~
 
@@ -467,3 +457,90 @@ the clock edge in a typical-only view, which sign-off derates by 10% to
 every corner. The kit ships only an empty stub for ``fakeram7_128x64`` and
 a model of ``fakeram_256x64`` that ORs writes into the stored word, so the
 project has its own simulation models of both (``tb/models``).
+
+Size and outline
+----------------
+
+Size
+~~~~
+
+The first plan put one exact three-tap FP16 channel at about 2,200 cells,
+and ``LANES`` was to be set within 1 to 2 from the first full synthesis, to
+come nearest 50,000 placed cells. One channel synthesized on its own to
+6,638 cells (three 11 x 15 bit multipliers and seven pipeline stages), and
+two lanes, which hold sixteen channels, to 164,968 cells. The block is
+therefore built at one lane, which halves both filters, the unpackers and
+the encoders. The function is neither cut nor padded to reach a size.
+
+The planned size is 105,000 synthesized cells at one lane, which is the
+specification's cell limit, and synthesis may reach 1.5 times that. It
+follows from the one-lane synthesis in the run record of the first full
+synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells at one lane
+   * - Eight filter channels, four in each filter (8 x 6,638)
+     - 53,104
+   * - Rest of both filters (weight generators, skid buffers, credit queues)
+     - 15,563
+   * - Other units
+     - 44,406
+   * - Total, commit c574753
+     - 113,073
+   * - Total with constants carried across units, commit 393fd1d (run place-04)
+     - 104,793
+
+In run signoff-07 placement, the clock trees and hold repair added 16% to
+the synthesized count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run signoff-07
+   * - Synthesized cells
+     - 104,782
+   * - Placed cells
+     - 109,952
+   * - Routed cells, without fill and taps
+     - 121,440, with 10,277 hold buffers from the tree and global-route stages
+
+Outline
+~~~~~~~
+
+The outline is a 4:1 die between the copy engine (north) and the texture
+unit (south). The die, not the core, is 4:1, because the die is what
+integration places on the spine. The core lies 2.16 um inside the die, and
+both of its sides step by 2.16 um, which is a whole number of rows, tracks
+and site grid steps. At the 52% starting utilization the core needs
+(14,433 + 5,698) / 0.52 = 38,714 um2, from the cell area after the scan swap
+and the macro area. The nearest outline on these steps is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 406.08 x 101.52 um (41,225 um2)
+   * - Core
+     - 401.76 x 97.2 um (39,051 um2)
+   * - Starting utilization
+     - 51.6%
+
+The outline was fixed at the RTL freeze with ``core_size`` in
+``design/mipgen/block.tcl``. Run signoff-07 was the first built on it, and
+its floorplan read 14,433 um2 of cells and 51.6%.
+
+The twelve macros stand in one row along the south edge, in mirrored pairs
+whose pin edges face one 8 um channel. The west column holds ``ahb_regs``,
+``cdc``, the reset synchronizer and the sequencer. ``vfilter`` and
+``encode`` lie above the west part of the line buffer and ``hfilter`` above
+its east part. ``fetch``, ``axi_read``, ``write_back`` and the tail buffer's
+control lie in the east, beside and above the tail buffer. AR, AW and B
+leave through the north edge over the west part, and R and W over the tail
+buffer and the east. The fabric port, ``irq``, the clocks, the resets and
+scan enter on the west edge.
