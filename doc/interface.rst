@@ -76,7 +76,7 @@ Ports
      - out
      - 1
      - ``hclk``
-     - low only in the first cycle of an ERROR response; high in reset
+     - low only in the first cycle of an ERROR response, high from the first ``hclk`` edge of reset
    * - ``ahb_hresp``
      - out
      - 1
@@ -156,8 +156,9 @@ Ports
 The AXI port has no ID signals, so it uses one read ID and one write ID.
 Bursts are INCR of full 32-byte beats (AxSIZE and AxBURST take their
 defaults), at most 16 beats, and never cross a 4 KiB boundary. Every AXI
-output comes from a register. ``m_axi_rlast`` is checked against the
-burst length, and a mismatch is taken as a read error.
+output comes from a register, and the VALID and READY outputs then pass the
+reset gate (see Resets). ``m_axi_rlast`` is checked against the burst
+length, and a mismatch is taken as a read error.
 
 Registers
 ---------
@@ -213,14 +214,14 @@ them are ignored, both with OKAY.
    * - 0x24
      - CAPABILITY
      - RO
-     - bits 3:0 LANES, bits 31:16 0x4D47
+     - bits 3:0 LANES (1 in this build), bits 31:16 0x4D47
    * - 0x28
      - START
      - WO
      - any write starts a job; reads 0
 
 Unused bits read 0 and are not stored. All registers reset to 0 on
-``hresetn``.
+``hresetn``, except STATUS.BUSY, which follows the job (see Resets).
 
 Job control
 ~~~~~~~~~~~
@@ -309,11 +310,14 @@ Resets
      - the whole core, both AXI channels, the handshakes with the fabric
      - the descriptor registers, IRQ_ENABLE
 
-While ``hresetn`` is low, ``ahb_hreadyout`` is high and transfers are
-ignored. The first transfer after its release is accepted. A job that was
-running goes on, BUSY reads 1 until it ends, and its completion after the
-reset sets DONE as usual (or is consumed silently while the reset is still
-low).
+While ``hresetn`` is low, transfers are ignored. ``ahb_hreadyout`` is high
+from the first ``hclk`` edge at which ``hresetn`` is low, because the
+response state has a synchronous reset. In the first cycle of the reset,
+before that edge, it still shows the response of the transfer in its data
+phase, which is low in the first cycle of an ERROR. The first transfer
+after the release is accepted. A job that was running goes on, BUSY reads 1
+until it ends, and its completion after the reset sets DONE as usual (or is
+consumed silently while the reset is still low).
 
 When ``rst_n`` falls, the AXI VALID and READY outputs fall in the same
 cycle, and no handshake completes at the pins until the reset has been
