@@ -6,7 +6,7 @@ north and the texture unit to the south. Its twelve SRAM macros stand in one
 row along the south edge, the AXI port leaves through the north edge, and the
 fabric port, clocks, resets and scan enter on the west edge. This document
 derives the floorplan, the power grid, the clock plan and the timing budgets,
-and it tells you how to run the flow through placement and what it checks.
+and it tells you how to run the flow and what it checks.
 
 Floorplan
 ---------
@@ -28,7 +28,7 @@ the die origin.
 
    * - Figure
      - Value
-   * - Cells after the scan swap (one lane)
+   * - Cells after the scan swap (one lane, run signoff-07)
      - 14,433 um2
    * - Macros (8 x 361.2 and 4 x 702.2 um2)
      - 5,698 um2
@@ -40,11 +40,12 @@ the die origin.
      - 401.76 x 97.2 um (39,051 um2, 51.6% at the floorplan)
 
 A die height of 101.52 um (47 steps) gives 51.6%, the nearest to 52% on
-2.16 um steps. The outline was fixed at the RTL freeze by setting
-``core_size`` in ``design/mipgen/block.tcl``, so the floorplan no longer
-moves with small RTL changes. Before the freeze the flow derived the core
-from the utilization with the core, not the die, at 4:1 (397.44 x 99.36 um,
-a die of 401.76 x 103.68 um), which runs up to signoff-06 used.
+2.16 um steps, and run signoff-07's floorplan read 51.6%. The outline was
+fixed at the RTL freeze by setting ``core_size`` in
+``design/mipgen/block.tcl``, so the floorplan no longer moves with small RTL
+changes. Runs signoff-01 to -06 were built on an earlier outline, derived
+with the core rather than the die at 4:1 (core 397.44 x 99.36 um, die
+401.76 x 103.68 um).
 
 Macro row
 ~~~~~~~~~
@@ -80,7 +81,8 @@ Regions
 
 Regions are not fenced. Their widths are derived from the cell area of their
 units at 55% local density, and the floorplan writes them to
-``build/mipgen/reports/regions.rpt``.
+``build/mipgen/reports/regions.rpt``. The figures below are those of run
+signoff-07.
 
 .. list-table::
    :header-rows: 1
@@ -93,23 +95,23 @@ units at 55% local density, and the floorplan writes them to
    * - West column
      - ``ahb_regs``, ``cdc``, ``reset_sync``, ``sequencer``
      - 839 um2
-     - 1,535 um2 (15.44 um wide)
+     - 1,533 um2 (15.77 um wide)
      - 55%
    * - Over the line buffer
      - ``vfilter`` and ``encode`` to the west, ``hfilter`` to the east, ``line_buffer``
      - 9,815 um2
-     - 13,242 um2
-     - 74%
+     - 12,884 um2
+     - 76%
    * - East
      - ``fetch``, ``axi_read``, ``write_back``, ``tail_buffer``
      - 3,731 um2
-     - 18,425 um2 (133.36 um column)
+     - 18,347 um2 (137.35 um column)
      - 20%
 
 The two filters alone are 8,198 um2 of cells. At 55% they would need a band
-about 90 um high over the line buffer, where the core leaves 76.8 um above the
-macros. The placer therefore spreads ``hfilter`` east over the tail buffer,
-which the east region's low density allows.
+about 90 um high over the line buffer, where the core leaves 74.6 um above
+the macros and their keep-out. The placer therefore spreads ``hfilter`` east
+over the tail buffer, which the east region's low density allows.
 
 Pins
 ~~~~
@@ -199,7 +201,8 @@ default arrays break the V6 and V8 spacing rules.
 The static drop must stay below 2.5% of 0.63 V (15.75 mV) on each rail. The
 macros draw 8 x 2 + 4 x 3 = 28 mW, which is 44 mA at 0.63 V. The platform
 gives M8 and M9 no resistance, so the set-up adds 8.4 and 8.9 mohm a square
-for them, and the drop itself is judged at sign-off.
+for them, and the drop itself is judged at sign-off. Run signoff-07 read
+1.97%.
 
 Clock plan
 ----------
@@ -259,7 +262,9 @@ ps, and every port skew item passed. In run signoff-05 the step swapped
 the same leaf buffer (the flow's figure fell from 56.3 to 43.8 ps, 1.6 ps
 beyond its target, since the buffer has no faster Vt), and sign-off read a
 port skew of 40.5 ps at most; in run signoff-06 the same swap took the
-flow's figure from 57.8 to 45.1 ps, and sign-off read 41.9 ps at FF.
+flow's figure from 57.8 to 45.1 ps, and sign-off read 41.9 ps at FF. In run
+signoff-07 no port register stood beyond the target before the step, and
+sign-off read 38.3 ps (39.0 ps after the routed repair of run eco-02).
 
 Sign-off limits the clock slew at every register clock pin to 60 ps at TT.
 The tree builder's clusters are asked to stay within 40 um, but a leaf net
@@ -271,20 +276,30 @@ register clock pin's slew on the placement estimate at the slow corner
 once the tree is built. On each net whose slowest pin is over 45 ps, each
 group of registers more than 40 um from the net's driver (clock gates,
 clock buffers and macros aside) gets a ``BUFx8`` of its own at its centre,
-fed from the same net. Nets under the target are left alone: a first trial
-that mended every net with a far register moved a lone port register 55 ps
-from its clock's mean arrival. The tree and global-route stages write the 20
-slowest pins to ``cts_tree_clock_slew.rpt`` and ``grt_clock_slew.rpt``.
-From run signoff-05's placement the step mended three nets with four
-buffers for 21 registers; the worst pin fell from 75.7 to 41.6 ps at the
-tree stage and to 43.7 ps after the global-route repair. A probe that
-routes that stage's database again and reads the global-route estimate read
-44.3 ps, where run signoff-05's global-route database had read 79.6 ps; the
-port registers stood as before, with one (``u_line_buffer.captured[0]_reg``,
-55.2 ps from the mean) for the routed repair's port register step. In run
-signoff-06, which ran the step from the same placement, sign-off read 37.1
-ps at the slowest register clock pin at TT and 10.0 ps at the reset
-synchronizer pair.
+fed from the same net. Nets under the target are left alone, because a new
+buffer moves its registers' clock arrival, and port registers must stay
+near the mean. The tree and global-route stages write the 20 slowest pins
+to ``cts_tree_clock_slew.rpt`` and ``grt_clock_slew.rpt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Step
+     - Worst register clock pin, tree and grt (estimate, worst corner)
+     - Sign-off, TT
+   * - signoff-06
+     - four buffers for 21 registers on three nets (75.7 ps before)
+     - 41.6 ps and 43.7 ps
+     - 37.1 ps
+   * - signoff-07
+     - six buffers for 19 registers on eight nets
+     - 50.1 ps (53 pins over 45 ps) and 57.2 ps (102 pins over)
+     - 52.5 ps
+
+With the tree of run signoff-07 (entry buffers, ``ICGx4`` gates and
+``BUFx12`` leaves) the step no longer holds its 45 ps target, and why was
+not analysed.
 
 The ``hclk`` tree stays in the west column, where all of its registers are.
 Clock wires are estimated on M5, whose 19 ohm/um is closer to the tree's real
@@ -470,7 +485,7 @@ folder that ``BLOCK_DIR`` names).
    * - ``eco``
      - ``flow/eco.tcl``, ``flow/eco_swap.tcl``
      - ``7_eco.odb``
-     - reads the constraints after the parasitics and swaps cells to a faster Vt for setup with 5 ps margin; where that is enough, a second session applies the swaps to the routed database, whose wires all stay. Otherwise it repairs slew, load, setup and hold (no margin), legalizes with unchanged cells locked and routes again the nets of moved, swapped and rewired cells (every net from its guides if the router stops)
+     - reads the constraints after the parasitics, swaps cells to a faster Vt for setup with 5 ps margin and the drivers of pins over a limit to SLVT. Where that is enough, a second session applies the swaps to the routed database, whose wires all stay. Otherwise it buffers each net still over a limit at the middle of its loads, repairs setup and hold, legalizes with unchanged cells locked and routes again the changed nets (every net from its guides if the router stops), see Routed repair
    * - ``final``
      - ``flow/finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``final.png``
@@ -480,9 +495,9 @@ folder that ``BLOCK_DIR`` names).
      - ``final.gds``
      - streams the layout with the cells' GDS through the flow's KLayout script; the SRAM macros have no GDS and stay abstract
    * - ``views``
-     - ``flow/views.tcl``
+     - ``flow/views.tcl``, ``flow/views_sdc.tcl``
      - ``views/``
-     - writes the Liberty model at each corner in a session of its own, the LEF abstract, netlist, SPEF and SDC
+     - writes the hand-off views (see Hand-off views)
 
 A stage is redone when the content of one of its inputs changes, not its
 date, so a fresh checkout over a kept build folder redoes only what changed.
@@ -568,7 +583,9 @@ meets a cell that it can't pass. The reports are in
 it fails on all three. On run signoff-06's layout the check read the same
 37.1 ps at the slowest register clock pin at TT as sign-off, and 192.8 ps at
 SS on the trunk's root buffer input, which the port drove over 182 um of
-wire.
+wire. On run signoff-07's layout it read 52.5 ps at the slowest register
+clock pin at TT, as sign-off did, and failed on 48 to 59 pins in each mode
+and corner (see Clock plan).
 
 Stage settings
 --------------
@@ -722,6 +739,13 @@ share stays between about 34% and 56%. A layout outside that band fails the
 check on M7 with these values, although M7 holds 0.2% of the wire
 capacitance.
 
+On run signoff-07's layout, which the values were not fitted on, the check
+read M2 to M6 within 1.2% of the extraction and M7 at -2.1% on 1,264 um, and
+the global-route estimate put all 500 worst setup endpoints within 25 ps of
+sign-off (median -2.7 ps). The check's split extraction item failed on one
+of the 122,133 nets (``_16598_``, 1.0922 against 1.0309 fF) while the totals
+agreed within 0.002%. Why that net differs was not analysed.
+
 The route and finish stages extract with the platform's rules and its via
 resistance (17.2 ohm for V1 to V3, 11.8 ohm for V4 and V5, 8.2 ohm for V6 and
 V7, 6.3 ohm for V8), write the SPEF and time each corner on it. They read the
@@ -813,10 +837,7 @@ Stage margins
 Each stage repairs its slack to a margin above zero, because the next
 estimate of the same paths moves. The place, tree and global-route stages
 read their margins from ``scripts/stage_drift/margins.csv``, the same table
-that the ``stage-drift`` check judges. Since runs signoff-04 to -06 the
-margins are set from the drift of single endpoints (see Endpoint drift
-below). Up to run signoff-06 the flow repaired to the smaller margins of the
-second table, whose drift is worst against worst.
+that the ``stage-drift`` check judges. The margins in force are:
 
 .. list-table::
    :header-rows: 1
@@ -827,136 +848,45 @@ second table, whose drift is worst against worst.
      - Hold margin
    * - place
      - placement, ideal clocks
-     - 87 ps, with a stage target of -47 ps
+     - 110 ps, with a stage target of -47 ps
      - 53 ps, judged against the estimate only, since placement repairs no hold
    * - cts
      - placement, propagated clocks
-     - 23 ps
+     - 53 ps
      - 18 ps
    * - grt
      - global routes
-     - 5 ps
+     - 40 ps
      - 14 ps, and 24 ps at the SRAM inputs
 
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Setup margin to run signoff-06
-     - Hold margin to run signoff-06
-   * - place
-     - 0 ps
-     - none
-   * - cts
-     - 10 ps
-     - 15 ps
-   * - grt
-     - 5 ps
-     - 10 ps, and 20 ps at the SRAM inputs from run signoff-04 on
-
-On the 4:1 outline, placement repaired to 87 ps reached +51.0 ps (from
-+4.4 ps at 0 ps) in 18 min against 8 min, with the same cell count and 0.9%
-of the cells SLVT, in a trial before the scan chains were stitched by clock
-gate.
-
-The drift from each stage to sign-off is the stage's slack less sign-off's
-worst at SS and FF:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Setup drift, signoff-01
-     - Hold drift, signoff-01
-     - Setup drift, signoff-02
-     - Hold drift, signoff-02
-   * - place
-     - 14.3 ps
-     - 10.8 ps
-     - 10.4 ps
-     - -20.8 ps
-   * - cts
-     - 2.1 ps
-     - -7.6 ps
-     - 32.4 ps
-     - -7.0 ps
-   * - grt
-     - -7.7 ps
-     - 27.3 ps
-     - 13.2 ps
-     - 4.4 ps
-
-The margins were kept for run signoff-02, because the ``clk`` port net was
-open in run signoff-01 and sign-off timed it without its wire. That moved
-every register behind the main trunk against the few ungated registers near
-the pin, which set both the worst hold paths and the port reference. In run
-signoff-02 the hold margins cover the drift, and the setup margins do not.
-Its setup drift is measured against a layout whose routed repair stage had
-to route every net again, which cost 27 of the 35 ps that repair had won on
-the worst paths. Without that loss, each stage's setup drift would lie about
-27 ps lower, within every margin, so the setup margins stay until a run
-whose routed repair stage keeps its gain shows the drift.
-
-Run signoff-03 is that run. Its routed repair stage routed nothing again,
-and its drift is within every margin: setup -17.1, 5.6 and -1.9 ps and hold
--17.2, -2.2 and 9.1 ps at place, cts and grt. The margins therefore stay as
-they are, but for the SRAM inputs at grt. The hold drift at grt was within
-1 ps of its margin, and the worst hold paths at the routed extraction were
-the tail buffer's SRAM inputs at +0.02 ps, which had about 10 ps more at
-global route. A first attempt of run signoff-04 repaired every endpoint to
-20 ps at grt: that took in 7,683 endpoints, most of them scan links, and was
-stopped during hold repair. From then on, grt keeps 10 ps for every endpoint
-and 20 ps at the SRAM inputs, set in that session alone as 10 ps more hold
-uncertainty on the twelve macros' clock pins.
-
-Run signoff-04, the first with both changes, drifted within every margin:
-setup -14.7, -5.4 and -14.3 ps and hold -18.8, -0.2 and 7.5 ps at place, cts
-and grt. Its worst hold path at sign-off, +1.0 ps at FF, is a scan link in
-the encoder and not an SRAM input. The setup drift at grt is negative, since
-that stage ended at -0.5 ps and the routed layout reached +13.8 ps.
-
-Run signoff-05 drifted within every margin as well: setup -11.6, -20.0 and
--9.7 ps and hold -18.6, 1.4 and 6.9 ps at place, cts and grt. Those figures
-are worst against worst, and single endpoints drifted further. The outputs
-``m_axi_wvalid`` and ``m_axi_rready``, on paths from the second reset
-synchronizer flop, whose clock comes at the far end of a leaf about 90 um
-long (see the clocks miss in that run's record), read 38 to 42 ps more
-slack in the global-route estimate than in the extraction; how much of that
-lies in the clock leaf was not measured. The flow's extraction of the
-routed layout put ``m_axi_wvalid`` at -29.3 ps, and five Vt swaps in the
-routed repair took it to +13.9 ps at sign-off. A margin does not cover such
-an endpoint.
-
-Run signoff-06, whose tree stage mends slow clock leaves, drifted within
-every margin: setup -17.2, -9.8 and -12.6 ps and hold -21.1, 3.4 and 5.2 ps
-at place, cts and grt. The path from the second reset synchronizer flop to
-``m_axi_rready`` ended at +70.5 ps at sign-off (SS), against +10.7 ps in
-run signoff-05; that path's estimate error in this run was not measured.
+The SRAM inputs keep 10 ps more hold margin at grt, set in that session
+alone as extra hold uncertainty on the twelve macros' clock pins. In run
+signoff-03 the tail buffer's SRAM inputs lost about 10 ps of hold from
+global route to the routed extraction and ended at +0.02 ps. A first
+attempt of run signoff-04 with 20 ps for every endpoint took in 7,683
+endpoints, most of them scan links, and was stopped during hold repair.
 
 Endpoint drift
 ~~~~~~~~~~~~~~
 
-A worst slack against a worst slack hides the endpoints that drift further,
-as run signoff-05 showed. The check therefore takes the 500 worst setup
-endpoints and the 500 worst hold endpoints at sign-off (mode ``func``,
-worst over SS and FF) and times each stage database again in a session
-that reads it as the stage does: ideal clocks at placement, placement
-parasitics at the tree stage and the database's global routes at the
-global-route stage, on the flow's slow and fast corners. The drift of an
-endpoint is its stage slack less its sign-off slack. On runs signoff-04 to
--06 the sessions' worst slacks were within 0.7 ps of the stages' own
-summaries.
+The check takes the 500 worst setup endpoints and the 500 worst hold
+endpoints at sign-off (mode ``func``, worst over SS and FF) and times each
+stage database again in a session that reads it as the stage does: ideal
+clocks at placement, placement parasitics at the tree stage and the
+database's global routes at the global-route stage, on the flow's slow and
+fast corners. The drift of an endpoint is its stage slack less its
+sign-off slack.
 
 Each margin covers the 99th percentile (nearest rank) of that drift. It is
-the largest 99th percentile of runs signoff-04, -05 and -06, rounded up to a
-whole ps, and not below the margin that the flow repaired to in those runs,
-since the drift was measured on layouts repaired to it. The worst endpoint
-is not the basis, for three reasons. It is a single path, and the worst
-placement drift was 92.7, 260.0 and 251.1 ps in the three runs. A margin
-applies to every endpoint of the stage. And the routed repair mends setup
-and hold again on its own extraction, which matches sign-off's, so an
-endpoint beyond the percentile that misses there is repaired before
-sign-off. The check lists such endpoints by name.
+the largest 99th percentile of runs signoff-04 to -07, rounded up to a
+whole ps, and never below the margin that the flow repaired to in those
+runs, since the drift was measured on layouts repaired to it. The worst
+endpoint is not the basis, for three reasons. It is a single path (the
+worst placement drift was 92.7, 260.0, 251.1 and 162.5 ps in the four
+runs). A margin applies to every endpoint of the stage. And the routed
+repair mends setup and hold again on its own extraction, which matches
+sign-off's, so an endpoint beyond the percentile that misses there is
+repaired before sign-off. The check lists such endpoints by name.
 
 .. list-table::
    :header-rows: 1
@@ -966,165 +896,223 @@ sign-off. The check lists such endpoints by name.
      - p99, signoff-04
      - p99, signoff-05
      - p99, signoff-06
-     - Worst, signoff-06
-     - Flow's margin
+     - p99, signoff-07
+     - Worst, signoff-07
+     - Margin of signoff-07
      - Margin
    * - place
      - setup
      - 74.4 ps
      - 86.1 ps
      - 76.2 ps
-     - 251.1 ps
-     - 0 ps
+     - 109.7 ps
+     - 162.5 ps
      - 87 ps
+     - 110 ps
    * - place
      - hold
      - 48.3 ps
      - 52.5 ps
      - 45.5 ps
-     - 52.5 ps
-     - none
+     - 35.3 ps
+     - 42.4 ps
+     - 53 ps
      - 53 ps
    * - cts
      - setup
      - 14.8 ps
      - 22.3 ps
      - 18.1 ps
-     - 35.0 ps
-     - 10 ps
+     - 52.7 ps
+     - 53.8 ps
      - 23 ps
+     - 53 ps
    * - cts
      - hold
      - 15.3 ps
      - 17.7 ps
      - 14.2 ps
-     - 18.8 ps
-     - 15 ps
+     - 12.3 ps
+     - 18.0 ps
+     - 18 ps
      - 18 ps
    * - grt
      - setup
      - 1.1 ps
      - 2.4 ps
      - -1.4 ps
-     - 0.9 ps
+     - 39.9 ps
+     - 41.7 ps
      - 5 ps
-     - 5 ps
+     - 40 ps
    * - grt
      - hold
      - 11.8 ps
      - 13.7 ps
      - 13.0 ps
-     - 14.9 ps
-     - 10 ps
+     - 10.6 ps
+     - 14.6 ps
+     - 14 ps
      - 14 ps
 
-Of the 500 worst setup endpoints of run signoff-06, 378 are registers of
-``u_write_back`` (``w_hold_data``, ``w_hold_strobe``, ``m_axi_wdata`` and
-``m_axi_wstrb``) on paths from ``m_axi_wready``, which drift -41.1 to 76.5
-ps at placement. How much of that lies in the clock tree, which placement
-does not see, and how much in the wide net's wire was not measured. The
-worst, the enable of ``u_hfilter.u_clock_gate.u_icg``, reads 294.4 ps at
-placement, 22.2 ps at the tree stage and 34.9 ps at global route, against
-43.2 ps at sign-off. Placement repairs no hold, so its hold margin is a
-bound on the estimate that no repair aims at, and the tree stage's hold
-repair acts on it.
+The figures come from ``runs/signoff-07/stage_drift.rpt``, which judges the
+endpoint tables kept from runs signoff-04 to -07. Runs signoff-04 to -06
+set the margins that run signoff-07 was built with. Run signoff-07 drifted
+beyond them on setup at every stage (127, 443 and 481 of its 500 endpoints
+at place, cts and grt) and within them on hold, and its setup drift sets
+the present setup margins. Its setup endpoints beyond the old margins are
+the write-back registers behind ``m_axi_wready`` (``m_axi_wdata``,
+``w_hold_data``, ``tag_room_reg``, ``write_idle_reg``), whose input budget
+counts from the port reference register. On the routed layout that
+register's clock arrives 62 ps after the write-back branch's, and these
+endpoints kept 50 to 80 ps of slack at global route and 12 to 37 ps at
+sign-off. Why the tree and global-route estimates move further from the
+extraction on them with that run's tree was not analysed.
 
-Runs signoff-04 to -06 repaired to the old margins. Run signoff-07, the
-first that repaired to the new ones, drifted further on setup, so the
-margins cover its hold drift but not its setup drift:
+No run has yet been built with the present margins. A larger margin
+changes the slack that the drift is measured on, so the next full run must
+show that they cover its own drift.
+
+The margins have changed with the runs:
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage
-     - Setup p99, signoff-07
-     - Setup margin
-     - Hold p99, signoff-07
-     - Hold margin
-   * - place
-     - 109.7 ps
-     - 87 ps
-     - 35.3 ps
-     - 53 ps
-   * - cts
-     - 52.7 ps
-     - 23 ps
-     - 12.3 ps
-     - 18 ps
-   * - grt
-     - 39.9 ps
-     - 5 ps
-     - 10.6 ps
-     - 14 ps
+   * - Runs
+     - Setup at place, cts, grt
+     - Hold at place, cts, grt
+     - Judged by
+   * - signoff-01 to -06
+     - 0, 10 and 5 ps
+     - none, 15 and 10 ps (20 ps at the SRAM inputs from signoff-04)
+     - worst slack against sign-off's worst
+   * - signoff-07
+     - 87, 23 and 5 ps
+     - 53, 18 and 14 ps (24 ps at the SRAM inputs)
+     - p99 endpoint drift of signoff-04 to -06
+   * - from commit 8f4882c
+     - 110, 53 and 40 ps
+     - 53, 18 and 14 ps (24 ps at the SRAM inputs)
+     - p99 endpoint drift of signoff-04 to -07
 
-Its setup endpoints beyond the margins are again the write-back registers
-behind ``m_axi_wready``. That input's budget counts from the port reference
-register, whose clock arrives 62 ps after the write-back branch's on the
-routed layout, and the routed extraction read 32 ps less slack on these
-paths than global routing. Why the tree and global-route estimates move
-further from the extraction on them with this run's tree was not analysed,
-and the margins were not raised to this drift.
+Worst slack against worst slack hides the endpoints that drift further. In
+run signoff-05 the outputs ``m_axi_wvalid`` and ``m_axi_rready``, on paths
+from the second reset synchronizer flop, read 38 to 42 ps more slack in the
+global-route estimate than in the extraction, while the stage's worst
+drifted within its 5 ps margin. The worst-against-worst drift of runs
+signoff-01 to -06 is in their run records.
 
-The placement, tree and global-route repairs also hold every net to 32
-loads, a limit of the flow alone (sign-off's constraints set none). In run
-signoff-03 the routed extraction gave nets of 43 to 93 loads 240 to 335 ps
-of slew at FF against the limit of 320 ps, although their bounding boxes
-were only 20 to 75 um across: the router strung their loads along M2 and
-M3, whose resistance the global-route estimate of a Steiner tree did not
-show, and the 20% slew margin at grt had passed them all. The worst, a
-90-load enable of the horizontal filter's skid buffer, read 111 ps of wire
-delay from a BUFx24 within 20 um.
+Routed repair
+-------------
 
-The routed repair stage works on the flow's own extraction, which now
-matches sign-off's. It mends setup by swapping cells to a faster Vt first,
-which keeps their footprint, pins and wires, because on the routed layout of
-run signoff-02 every incremental detailed route stopped with DRT-1231 on the
-scan enable pin of an unchanged flop whose net kept its wires (with 135, 77
-and 71 nets to reroute), and again on another flop once that flop's nets had
-lost their wires too. On run signoff-06's layout a cause was found
-(probe eco-01): the routed stage's wires are split at the edges of the
-router's first-iteration squares (7 global-route cells), and where such a
-split end lies inside a pin whose access points all lie beyond the edge,
+The routed repair stage works on the flow's own extraction, which matches
+sign-off's. It mends setup by swapping cells to a faster Vt first, which
+keeps their footprint, pins and wires, because on the routed layout of run
+signoff-02 every incremental detailed route stopped with DRT-1231 on the
+scan enable pin of an unchanged flop. On run signoff-06's layout probe
+eco-01 found the cause: the routed stage's wires are split at the edges of
+the router's first-iteration squares (7 global-route cells), and where such
+a split end lies inside a pin whose access points all lie beyond the edge,
 the repair's first iteration takes in the pin without an access point. The
 stage therefore takes the wires off such nets before it routes (15 on that
-layout: three SDFHx1 SE pins and 12 SRAM outputs). On signoff-02's
-layout, 27 swaps took setup from -30.3 ps to +5.4 ps with nothing to
-reroute. Buffers and other moves, which need routing, come only where the
-swaps leave a setup miss or a hold miss; without rerouting, hold keeps no
-margin. A pin over its slew, load or fanout limit gets its driver swapped to
-SLVT in the same session, and a net with a load still over its limit gets
-a ``BUFx4`` at the middle of its loads, so the stage then takes the branch
-with new cells and wires. In run signoff-07 the swap-only path, which
-passed such pins on to sign-off, left 16 loads of one net at up to
-337.6 ps against 320 ps.
+layout: three SDFHx1 SE pins and 12 SRAM outputs).
 
-That branch, with buffers and rerouting, was run once as a probe on run
-signoff-03's routed layout, with its hold margin raised to 3 ps so that it
-had work to do: 21 Vt swaps and 21 hold buffers, 42 nets to route again.
-The incremental detailed route stopped after 11 minutes with DRT-1231 on
-the scan enable pin of ``u_line_buffer.queue_data[442]_reg``, an unchanged
-flop, at a peak of 38 GB. The stage then took every signal wire off to route
-again from the guides, and that route was stopped unfinished, to leave the
-memory to run signoff-04. So on this block a routed repair that adds cells
-falls back to a whole detailed route, which was not run to its end in that
-probe.
+A pin over its slew, load or fanout limit gets its driver swapped to SLVT
+in the same session. Where the swaps meet setup and hold and leave no pin
+over a limit, the repair session only writes them to ``7_eco_swaps.txt``,
+and ``flow/eco_swap.tcl`` makes them on ``7_route.odb`` as read, checks that
+no net has lost its wires and writes ``7_eco.odb``. This is needed because
+the resizer takes the wires off every net that it touches, the nets of a
+swapped cell too (77 nets on signoff-02's layout, which sign-off's lvs
+check found open). The swap session reads the port register clock pins
+from ``7_eco_port_pins.txt``, which the repair session writes.
 
-To reach that branch on a layout that needs no repair, set
+Otherwise the stage takes the branch with new cells and wires. A net with a
+load still over its limit gets a ``BUFx4`` at the middle of its loads, since
+``repair_design`` stopped with RSZ-0074 on the layouts of runs signoff-03
+and signoff-07. Setup and hold are then repaired (5 ps of setup margin and
+none for hold), the new and resized cells are legalized with the others
+locked, and the changed nets and the nets that end on a first-iteration
+edge inside a pin are routed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Routed repair
+   * - signoff-02
+     - its own
+     - 27 Vt swaps took setup from -30.3 ps to +5.4 ps with nothing to reroute
+   * - signoff-07
+     - its own
+     - nine Vt swaps took setup to +9.3 ps, and the swap-only path of that commit left 16 loads of one net at up to 337.6 ps against 320 ps
+   * - eco-02
+     - signoff-07's
+     - one ``BUFx4`` at the middle of that net's 29 loads, 32 nets routed in 25 minutes on 8 threads with no marker and no DRT-1231, sign-off's electrical check passed
+
+An incremental route needs about the memory of a full route, because the
+router's first iteration covers the whole die: 33 to 35 GB on 4 threads in
+probe eco-01 and a peak of 45.3 GB on 8 threads in run eco-02, against
+36.4 GB for the whole route of run signoff-07. No other job may run beside
+it.
+
+To reach the branch with new cells on a layout that needs no repair, set
 ``ECO_TEST_BUFFER`` to nets to buffer beside their driver and
-``ECO_TEST_RESIZE`` to pairs of a cell and its new master;
+``ECO_TEST_RESIZE`` to pairs of a cell and its new master.
 ``scripts/eco_route/run.sh`` does so and checks the routed result for the
-test cells, nets without wires and router markers. An incremental route
-needs about the memory of a full route (33 to 35 GB on 4 threads in probe
-eco-01), since the router's first iteration covers the whole die.
+test cells, nets without wires and router markers.
 
-The resizer takes the wires off every net that it touches, the nets of a
-swapped cell too (77 nets on that layout, which sign-off's lvs check found
-open). So where the swaps are enough, the repair session only writes them
-to ``7_eco_swaps.txt``, and ``flow/eco_swap.tcl`` makes them on
-``7_route.odb`` as read, checks that no net has lost its wires and writes
-``7_eco.odb``. It reads the port register clock pins from
-``7_eco_port_pins.txt``, which the repair session writes, rather than
-searching the port paths again.
+Hand-off views
+--------------
+
+``make views`` writes the views that integration places and times the block
+with into ``build/mipgen/views``, all from the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Written by
+     - Contents
+   * - ``mipgen_slow.lib``, ``mipgen_typical.lib``, ``mipgen_fast.lib``
+     - ``flow/views.tcl``, one session for each corner
+     - timing model at SS, TT and FF in mode ``func`` on the final SPEF, with the port drivers left out
+   * - ``mipgen_func.sdc``, ``mipgen_shift.sdc``
+     - ``flow/views_sdc.tcl``, one session for each mode
+     - the mode's constraints as ``write_sdc`` writes them, read on the final layout with its extraction at SS, TT and FF
+   * - ``mipgen.lef``
+     - ``flow/views.tcl``, SS session
+     - abstract with the occupied layers bloated
+   * - ``mipgen.v``, ``mipgen.spef``
+     - ``flow/views.tcl``, SS session
+     - copies of ``final.v`` and ``final.spef``
+   * - ``mipgen.gds``
+     - ``flow.mk``
+     - copy of ``final.gds``, in which the SRAM macros stay abstract
+
+Each Liberty model is written in a session of its own, because with several
+corners loaded the fast model took the slow corner's clock-to-output
+delays. One SPEF serves every corner, because sign-off extracts the layout
+once, with one rule file, and times SS, TT and FF on that extraction.
+
+The block's own constraints source ``constraints/interface.sdc`` and
+sign-off's clock-arrival procedures (``at_mean_arrival``), which
+integration does not have. ``write_sdc`` resolves every value, and the
+session stops if the written file still sources a file, names one of those
+procedures or creates no clock. It names each library cell without its
+library, so that the file serves with any one corner's Liberty loaded, and
+drops the repeated derates and the loads on the supply ports. Each port
+budget still counts from the register clock pin nearest the clock's mean
+arrival at all three corners (``-reference_pin``), which the abstract and
+the Liberty model do not contain, so integration restates the budgets at
+the top (Integration notes, Hand-off views).
+
+No run has built this set of views yet. Run signoff-07 built the earlier
+set (Liberty at SS and FF, one SDC of mode ``func``, no GDS in the views
+folder), and ``make views-check`` passed on it at both corners
+(``runs/signoff-07/views_check.txt``). The check now reads all three
+corners and both SDCs, and it fails on an SDC that sources a file.
 
 Sign-off
 --------
@@ -1145,12 +1133,23 @@ that can't run:
      - traces every chain in ``final.v`` against ``scan_chains.rpt`` and shifts a pattern through all eight at once in Verilator
    * - ``reset-xsim``
      - a four-state Icarus simulation of ``final.v`` in which no AXI valid or ready output, ``ahb_hreadyout``, ``ahb_hresp`` or ``irq`` is unknown after reset
+   * - ``clock-slew``
+     - the slew at every clock tree pin in both modes at SS, TT and FF, against 60 ps
    * - ``rc-correlation``
      - total capacitance on M2 to M7 within 5% of sign-off's extraction, and global-route slack within 25 ps on 95% of the 500 worst setup endpoints
    * - ``stage-drift``
      - the stage margins above against the 99th percentile of endpoint drift from each stage to sign-off
+   * - ``views-check``
+     - the hand-off views read into a top of their own at each corner: outline, pin edges, arcs, both SDCs and the port slack on the block's budgets
 
 Each has a test target (``test-scan-shift``, ``test-reset-xsim``,
-``test-rc-correlation``, ``test-stage-drift``) that passes only if the check
-fails on damaged inputs. With ``SIGNOFF_RECORD=1``, the sign-off run writes
-its figures to ``runs/signoff.csv``.
+``test-clock-slew``, ``test-rc-correlation``, ``test-stage-drift``,
+``test-views-check``) that passes only if the check fails on damaged
+inputs. With ``SIGNOFF_RECORD=1``, the sign-off run writes its figures to
+``runs/signoff.csv``.
+
+Run signoff-07 ran every check but ``views-check``, which ``make signoff``
+did not yet run, and gave SIGNOFF FAIL on the electrical check (16 pins of
+one net over 320 ps) with mutants open. Its clock-slew, stage-drift and
+rc-correlation checks failed (the last on its split extraction item alone),
+and the others passed. The record of run signoff-07 gives the figures.
