@@ -82,7 +82,7 @@ Regions
 Regions are not fenced. Their widths are derived from the cell area of their
 units at 55% local density, and the floorplan writes them to
 ``build/mipgen/reports/regions.rpt``. The figures below are those of run
-signoff-07.
+signoff-07 (``runs/signoff-07/regions.rpt``).
 
 .. list-table::
    :header-rows: 1
@@ -507,7 +507,7 @@ while it buffers and repairs the design, and holds them at 0 again for timing
 repair. Otherwise the port buffer and the repair both skip them, and
 ``scan_en`` drives all 14,771 flops from the pin. The pipeline enables, with
 up to 3,600 loads, are buffered before global placement, because the resizer
-stalled for over twenty minutes on them after it.
+stalled for over twenty minutes on them after it in run place-01.
 
 The cell lists in ``flow/cells`` give the don't-use patterns, the clock tree
 and hold buffers, the tie, tap, decap and filler cells and the scan twins.
