@@ -4,8 +4,12 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each finding below came
 with a failing case, was checked against the plan and the kit, and changed
-the plan. A second reading of the plan added DR13 and DR14. The last column
-names the test or run that covers the case and its outcome so far.
+the plan. A second reading of the plan added DR13 and DR14, and DR15 records
+the outline correction made after run signoff-06. The last column names the
+test or run that covers the case and its outcome on the present design. The
+bench runs named there are those of run signoff-07 (sign-off's bench check,
+16 of 16 items passed on the RTL of commit 30d146a), and the Murphi models
+were run with ``make model`` at commit 0223ba5.
 
 .. list-table::
    :header-rows: 1
@@ -48,10 +52,11 @@ names the test or run that covers the case and its outcome so far.
      - ``ahb_hreadyout`` low in reset, and a synchronizer on ``hresetn``
        drops the first AHB write after reset.
      - high
-     - HREADYOUT is high in reset, and ``hresetn`` is the synchronous reset
-       of the ``hclk`` domain.
+     - HREADYOUT is high in reset (from its first ``hclk`` edge), and
+       ``hresetn`` is the synchronous reset of the ``hclk`` domain.
      - bench run ``fabric_reset`` (write and read in the first cycle after
-       ``hresetn`` rises): pass
+       ``hresetn`` rises), and the bench's port check of HREADYOUT from the
+       second edge of every ``hresetn`` in every run: pass
    * - DR5
      - A synchronous reset lets an AXI handshake complete in the cycle in
        which ``rst_n`` falls, and gated registers are never reset.
@@ -59,19 +64,19 @@ names the test or run that covers the case and its outcome so far.
      - The reset synchronizer's output gates every AXI VALID and READY.
        Clock gates are open in reset. Resets last at least three edges.
      - bench run ``core_reset`` (``rst_n`` at a random phase, no handshake at
-       the pins afterwards): pass. Runs signoff-01 and signoff-02: sign-off's gate
-       simulation of the final netlist (24 of 24 items) and the four-state
-       reset simulation of the final netlist (every AXI valid and ready
-       output, ``ahb_hreadyout``, ``ahb_hresp`` and ``irq`` known after
-       reset): pass
+       the pins afterwards): pass. Run signoff-07: sign-off's gate simulation
+       of the final netlist (24 of 24 items) and the four-state reset
+       simulation of the final netlist (every AXI valid and ready output,
+       ``ahb_hreadyout``, ``ahb_hresp`` and ``irq`` known after reset):
+       pass
    * - DR6
      - The first tail-sourced pass reads the tail while AXI beats of the
        previous pass are still arriving, and fetch interleaves them.
      - high
      - Fetch switches to the tail only after every AXI beat of the previous
        pass has returned.
-     - bench run ``latency`` (64x64 to 16x16 with 220 cycles on every read):
-       pass; Murphi model of the tail overwrite: pass
+     - bench run ``latency`` (64x64 chains with 220 cycles on every read):
+       pass; Murphi model of the tail overwrite: pass (941 states)
    * - DR7
      - A wide short chain with long write latency has writes of two levels
        outstanding, and one count array compared against the newer level
@@ -79,9 +84,9 @@ names the test or run that covers the case and its outcome so far.
      - high
      - The scoreboard follows the oldest level with writes outstanding and
        never holds a read of a complete level.
-     - Murphi model of the scoreboard: pass; bench run ``latency`` (256x16
-       with 150 cycles on every write response, 3 cycles from response to
-       read): pass
+     - Murphi model of the scoreboard: pass (15,503 states); bench run
+       ``latency`` (256x16 with 150 cycles on every write response): pass,
+       and 3 cycles from response to read in every bench run
    * - DR8
      - A misaligned destination base puts rows part-way into a beat, and
        whole-word tail writes destroy neighbouring rows.
@@ -94,28 +99,36 @@ names the test or run that covers the case and its outcome so far.
        synthesize to about 64,000 cells, not 40,000.
      - high
      - One channel is synthesized first, and LANES is set from the first
-       full synthesis.
+       full synthesis. The channel came to 6,638 cells and two lanes to
+       164,968, so ``LANES`` is 1 and the planned size is 105,000
+       synthesized cells, the specification's cell limit.
      - runs: filter channel synthesis; first full synthesis (164,968 cells
-       at two lanes, ``LANES`` set to 1)
+       at two lanes); signoff-07 (104,782 cells at one lane, sign-off's size
+       check 2 of 2 items passed)
    * - DR10
      - 880 SRAM inputs need 50 ps of hold at every corner, which costs 2,600
        to 4,400 buffers without the removed hold cells.
      - medium
      - The SRAM clock pins are clocked about 40 ps early, and the remaining
        hold buffers are counted.
-     - run flow-05: each macro clocked behind a buffer of its own, from a
-       tree net 52 to 73 ps ahead of the mean arrival of the registers that
-       feed it (slow corner, before that buffer's delay); 1,878 hold buffers
-       in a trial before the chains were stitched against 4,072 with plain
-       taps, and 8,551 at the tree stage of flow-05, most of them on chain
-       links. Run signoff-02: 8,939 at the tree stage, and hold met at every
-       corner and mode at sign-off (+3.6 ps at FF)
+     - run flow-05: each macro clocked behind a buffer of its own, 1,878
+       hold buffers in a trial of the tree stage before the chains were
+       stitched against 4,072 with plain taps. Run signoff-07: each macro on
+       a tree net 62 to 76 ps ahead of the mean arrival of the registers that
+       feed it (slow corner, before that buffer's delay,
+       ``runs/signoff-07/macro_clocks.rpt``), 9,752 hold buffers at the tree
+       stage and 525 at global route, and hold met at every corner and mode
+       at sign-off (+5.8 ps at FF)
    * - DR11
      - A 12 um column for ``hfilter`` would sit at about 170% local density.
      - medium
      - No column. ``hfilter`` is placed above the east part of the line
        buffer, and region widths follow from cell area.
-     - run: first placement density and layout picture
+     - run signoff-07: 9,815 um2 of cells over 12,884 um2 of free area in
+       the line buffer band and 20% in the east
+       (``runs/signoff-07/regions.rpt``), sign-off's
+       placement check passed, global routing without overflow and detailed
+       routing without a marker (layout picture ``runs/signoff-07.png``)
    * - DR12
      - A registered WREADY sends an accepted beat twice, and dropping VALID
        early breaks AXI.
@@ -123,7 +136,7 @@ names the test or run that covers the case and its outcome so far.
      - Each AR, AW and W channel has an output register and a two-entry skid
        buffer loaded by its READY.
      - bench run ``stalls`` (random READY on AR, AW and W with protocol
-       assertions): pass
+       assertions, two seeds): pass
    * - DR13
      - ``rst_n`` falls after START but before the core acknowledges. The
        job completes as aborted, yet its request stays high through the reset
@@ -154,4 +167,5 @@ names the test or run that covers the case and its outcome so far.
        regions and grid were checked on it at placement.
      - floorplan check, outline item (``make test-check-floorplan`` widens
        the die and sees it fail); run signoff-07: die 406.08 x 101.52 um,
-       placement, grid and LVS pass
+       sign-off's die area goal, placement, grid and LVS pass, and the views
+       read-back finds the abstract's outline 406.08 x 101.52 um
