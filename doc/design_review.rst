@@ -158,9 +158,9 @@ were run with ``make model`` at commit 0223ba5.
      - bench run ``fabric_reset`` (jobs ending at each offset within
        ``hresetn``, then a START in the first cycle): pass
    * - DR15
-     - The outline was derived with the core at 4:1 and a 2.16 um margin
-       around it, which made the die 401.76 x 103.68 um, 3.875:1, where
-       integration places a 4:1 die on the spine.
+     - The outline of runs signoff-01 to -06 was derived with the core at
+       4:1 and a 2.16 um margin around it, which made the die 401.76 x
+       103.68 um, 3.875:1, where integration places a 4:1 die on the spine.
      - medium
      - The die is 4:1, 406.08 x 101.52 um, with the core 2.16 um inside it
        (401.76 x 97.2 um, 51.6% at the floorplan). The macro row, pin edges,
