@@ -1,35 +1,204 @@
-Integration notes
-=================
+Tenrec-MIPGEN integration guide
+===============================
 
 The processor carries four copies of ``mipgen``, one beside each copy
-engine on the cluster spine. Each copy is the same hard block with its own
-AHB-Lite subordinate, AXI4 manager port and interrupt. This note lists what
-you must provide around the block and what you can rely on at its edges.
+engine on the cluster spine. Each copy is the same flat hard block with its
+own AHB-Lite subordinate, AXI4 manager port and interrupt, placed between
+the copy engine to the north and the texture unit to the south. This guide
+tells you what the block presents at its edges and what you must provide
+around it.
 
-Clocks and resets
------------------
+The figures come from run signoff-07, the first whole sign-off run on the
+4:1 outline, and from the views that the present view scripts
+(``flow/views.tcl`` and ``flow/views_sdc.tcl``) wrote from that run's final
+layout. Each table names its run, so that the figures can be replaced from
+a later run. The block is not signed off. Run signoff-07 gave SIGNOFF FAIL
+on the slew of one net and on mutants, as its run record says.
+
+Outline and pins
+----------------
+
+The die is the outline that you place. Its core sits 2.16 um inside it on
+every side, so rows, tracks and pins line up from the die origin (Physical
+design guide, Floorplan).
 
 .. list-table::
    :header-rows: 1
 
-   * - Port
-     - What you must provide
-   * - ``clk``
-     - the core clock, 943 ps, driven into the west edge
-   * - ``hclk``
-     - the fabric clock, 2.0 ns, asynchronous to ``clk``
-   * - ``rst_n``
-     - asserted together with the interconnect's reset of this AXI port,
-       for at least 5 ``hclk`` and 3 ``clk`` cycles with both clocks running
-   * - ``hresetn``
-     - released synchronously to ``hclk``, straight from the fabric's reset
-       synchronizer, for at least 3 ``hclk`` cycles
+   * - Figure
+     - Value
+     - Source
+   * - Die
+     - 406.08 x 101.52 um (41,225 um2), 4:1
+     - ``core_size`` and ``core_margin`` in ``design/mipgen/block.tcl``, abstract of run signoff-07
+   * - Core
+     - 401.76 x 97.2 um from (2.16, 2.16)
+     - ``design/mipgen/block.tcl``
+   * - Obstruction
+     - M1 to M9 over x 0 to 403.92 um, y 0.133 to 101.52 um
+     - abstract of run signoff-07
+   * - Signal pins
+     - 765 (109 west, 656 north), none on the south and east edges
+     - abstract of run signoff-07
 
-``rst_n`` must never be asserted alone while the interconnect still holds
-transactions of this port, because AXI4 cannot recover a burst that is lost
-in flight. ``hresetn`` may be asserted alone at any time, and a running job
-goes on. ``hresetn`` is timed as an ``hclk`` input with the AHB-Lite input
-budget of 1.0 ns, and it reaches only flops inside the block.
+Every signal pin lies on the die edge, 0.084 um deep and 0.024 um wide, on
+M4 along the west edge and on M5 along the north edge. Pins are at least
+two tracks apart (0.096 um). ``design/mipgen/pins.tcl`` fixes the edge and
+the stretch of edge of each port group, and the pin placer chooses the
+order within it, so the positions in the last column change from run to
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Allowed stretch
+     - Used in run signoff-07
+   * - West
+     - ``ahb_*``, ``irq``, ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
+     - 109
+     - M4
+     - the whole edge
+     - y 44.22 to 100.76 um
+   * - North, west part
+     - ``m_axi_ar*``, ``m_axi_aw*``, ``m_axi_b*``
+     - 104
+     - M5
+     - x 2.16 um to the tail buffer at 183.69 um
+     - x 173.72 to 183.61 um
+   * - North, east part
+     - ``m_axi_r*``, ``m_axi_w*``
+     - 552
+     - M5
+     - x 183.69 to 403.92 um
+     - x 183.71 to 236.51 um, and the unloaded ``m_axi_rresp[0]`` at 403.84 um
+
+The clock pins are placed before the others. ``clk`` sits at mid-height of
+the core on the west edge (y = 50.748 um in run signoff-07) and ``hclk``
+3.5 um below it (y = 47.244 um). No other pin lies within 1 um of either,
+because their root nets carry double spacing (Physical design guide,
+Pins). The nearest neighbours in run signoff-07 are 1.008 um from ``hclk``
+and 1.056 um from ``clk``.
+
+The supply pins are on M8 and M9 and are described under Power below.
+
+Clocks
+------
+
+The two clocks are asynchronous. No port is timed against the other clock,
+and the Liberty model has no arc between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function mode
+     - Shift mode
+     - Uncertainty, setup and hold
+     - Use
+   * - ``clk``
+     - 943 ps (1.06 GHz)
+     - 5.0 ns (200 MHz)
+     - 28 ps, 8 ps
+     - core clock, ``m_axi_*``, scan chains 0 to 6
+   * - ``hclk``
+     - 2.0 ns (500 MHz)
+     - 5.0 ns (200 MHz)
+     - 60 ps, 8 ps
+     - fabric clock, ``ahb_*``, ``irq``, ``hresetn``, scan chain 7
+
+Every crossing lies inside the block. Four two-flop synchronizers bring the
+core reset, the launch acknowledge, the finish request and the core's busy
+state into ``hclk``, and two bring the launch request and the finish
+acknowledge into ``clk``. The descriptor and the completion code are held
+by the sending side until the receiving side has seen a synchronized
+handshake. The block's constraints bound every path between the clocks by
+one period of the receiving clock, without clock latency and with no hold
+check.
+
+With the abstract and the Liberty model you can therefore declare the two
+clocks asynchronous at the top. If you time the top flat with the netlist
+view and the view SDC, keep the SDC's ``set_max_delay`` bounds instead,
+because a clock group would also cut the block's own crossings.
+
+Each clock port drives a ``BUFx24`` placed beside it, so the pin sees only
+a few microns of wire and that buffer's input, and the block's tree starts
+from the buffer (Physical design guide, Clock plan). The model gives the delay from each clock pin to
+the block's registers as its clock tree arcs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree delay, run signoff-07 (ps)
+     - SS
+     - TT
+     - FF
+   * - ``clk``, early
+     - 380.6 to 418.2
+     - 297.3 to 317.5
+     - 249.6 to 260.2
+   * - ``clk``, late
+     - 475.4 to 518.9
+     - 371.2 to 395.8
+     - 315.0 to 334.0
+   * - ``hclk``, early
+     - 128.5 to 144.3
+     - 99.4 to 106.5
+     - 82.8 to 86.4
+   * - ``hclk``, late
+     - 141.7 to 157.1
+     - 111.0 to 118.1
+     - 93.7 to 97.5
+
+The two figures of each range are the rising and the falling edge.
+
+Resets
+------
+
+Both resets are active low. The Interface specification (Resets) defines
+what each one clears, and the table repeats it for planning.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - How you drive it
+     - Asserted alone
+   * - ``rst_n``
+     - 5 ``hclk`` cycles and 3 ``clk`` cycles, with both clocks running
+     - together with the interconnect's reset of this AXI port
+     - clears the core and both AXI channels, and the AXI VALID and READY outputs fall in the same cycle. A pending or running job completes with ERROR 6 and raises ``irq``. The descriptor registers and IRQ_ENABLE are kept.
+   * - ``hresetn``
+     - 3 ``hclk`` cycles
+     - from the fabric's reset synchronizer, so that it changes only after ``hclk`` edges
+     - clears the registers, DONE, ERROR, ``irq`` and the AHB-Lite state, with ``ahb_hreadyout`` high and transfers ignored. A running job goes on, and BUSY reads 1 until it ends.
+
+``rst_n`` enters a two-flop synchronizer that asserts at once and releases
+at the second rising ``clk`` edge after ``rst_n`` rises. The first AXI
+transfer can be issued in the third ``clk`` cycle. ``rst_n`` must never be
+asserted alone while the interconnect still holds transactions of this
+port, because AXI4 cannot recover a burst that is lost in flight, and R and
+B beats are not accepted during the reset. ``hresetn`` is a synchronous
+reset of the ``hclk`` domain and may be asserted alone at any time.
+
+A reset sequence at power-up or for the whole cluster runs as follows:
+
+#. Start ``clk`` and ``hclk``. Both must run while ``rst_n`` is low.
+#. Assert ``rst_n`` together with the interconnect's reset of the port,
+   and assert ``hresetn``.
+#. Hold ``rst_n`` for at least 5 ``hclk`` and 3 ``clk`` cycles (10 ns at
+   the function-mode periods) and ``hresetn`` for at least 3 ``hclk``
+   cycles (6 ns).
+#. Release the two in either order. While the core is still in reset, as
+   seen from ``hclk``, STATUS.BUSY reads 1 and a START gets an ERROR
+   response, so software must read BUSY as 0 before the first START.
+
+While ``scan_mode`` is 1 the core reset synchronizer is held inactive, so
+``rst_n`` has no effect in test.
 
 AXI4 manager port
 -----------------
@@ -47,69 +216,634 @@ AXI4 manager port
   the write responses of the rows they cover have returned. The
   interconnect must therefore not answer a write before it is visible to a
   later read from the same manager.
+* Every AXI output comes from a register. ``m_axi_araddr[4:0]``,
+  ``m_axi_awaddr[4:0]``, ``m_axi_arlen[7:4]`` and ``m_axi_awlen[7:4]`` are
+  tied low, and ``m_axi_bresp[0]`` and ``m_axi_rresp[0]`` are not connected
+  inside the block.
 
 AHB-Lite subordinate and interrupt
 ----------------------------------
 
 The subordinate decodes 12 address bits, and your decoder drives
-``ahb_hsel``. Only word transfers are accepted. ``irq`` is a level in the
-``hclk`` domain and stays high until software writes 1 to STATUS.DONE or
-clears CONTROL.IRQ_ENABLE.
+``ahb_hsel``. Only word transfers are accepted, and ``ahb_haddr[1:0]`` and
+``ahb_htrans[0]`` are not connected inside the block. ``irq`` is a level
+in the ``hclk`` domain and stays high until software writes 1 to
+STATUS.DONE or clears CONTROL.IRQ_ENABLE.
 
-Test
-----
+Power
+-----
 
-``scan_en`` and ``scan_mode`` must be held at 0 in function. In shift mode
-both clocks carry the 200 MHz shift clock. Chains 0 to 6 are clocked by
-``clk`` and chain 7 by ``hclk``, and every chain inverts, because the scan
-flops have only an inverted output.
+The block has one supply domain, VDD and VSS, and its grid carries them
+from the supply pins on M8 and M9 down to the M1 and M2 rails (Physical
+design guide, Power grid). ``flow/pdn.tcl`` builds it.
 
-Hand-off views
---------------
+.. list-table::
+   :header-rows: 1
 
-``make views`` writes one Liberty model per corner, the abstract LEF, the
-netlist, the SPEF and the SDC. The abstract and the Liberty model are the
-views to place and time the block with. The SDC is written for the flat
-block and cannot be read around them, because its port delays are set
-against internal register clock pins (``-reference_pin``), so you must
-restate the port budgets at the top.
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of each net
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - 0.54 um (rows)
+     - rails
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um
+     - straps, and macro straps at 2.7 um on the macros' M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+     - straps
+   * - M7
+     - vertical
+     - 0.544 um
+     - 21.6 um
+     - joins M6 to M8
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 21.6 um
+     - mesh and supply pins
+   * - M9
+     - vertical
+     - 1.6 um
+     - 21.6 um
+     - mesh and supply pins
+
+The supply pins are the M8 and M9 mesh stripes themselves. Their positions
+below are in the block's coordinates, with k counting from 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - M9 pins, abstract of run signoff-07
+     - M8 pins, abstract of run signoff-07
+   * - VSS
+     - 19 stripes at x = 3.36 + 21.6 k to 4.96 + 21.6 k um, y 2.151 to 99.369 um
+     - 5 stripes at y = 3.36 + 21.6 k to 4.96 + 21.6 k um, x 2.16 to 403.92 um
+   * - VDD
+     - 19 stripes at x = 5.96 + 21.6 k to 7.56 + 21.6 k um, y 2.151 to 99.369 um
+     - 5 stripes at y = 5.96 + 21.6 k to 7.56 + 21.6 k um, x 2.16 to 403.92 um
+
+Sign-off's static analysis held every one of the 19 M9 stripes of each net
+at the ideal supply. Its worst drop in run signoff-07 lies on the west
+macro of the fourth line buffer pair (``u_line_buffer.u_slot3_even``) on
+both rails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop, run signoff-07
+     - Limit
+     - Share of the limit used
+   * - VDD
+     - 1.97% (13.8 mV)
+     - 2.5%
+     - 79%
+   * - VSS
+     - 1.81% (12.7 mV)
+     - 2.5%
+     - 72%
+
+The analysis ran at 0.70 V with the 88.8 mW that sign-off's power check
+found at the testbench's sustained workload. The drop of the top grid adds
+to the block's, so if the specification's 2.5% is to hold from your supply
+to every cell, your grid may drop at most 0.53% (3.7 mV at 0.70 V) up to
+the block's M9 pins. Note that the Physical design guide (Power grid) sets
+the block's budget as 2.5% of 0.63 V (15.75 mV), where the same 13.8 mV
+would be 2.18%.
+
+Port timing
+-----------
+
+Budgets
+~~~~~~~
+
+The port budgets are the delays outside the block. In function mode they
+are the specification's AXI4 and AHB-Lite budgets, set in
+``constraints/func.sdc`` and held by sign-off through the ``[timing.port]``
+tables of ``signoff/mipgen.limits.toml``. Shift mode sets 2.0 ns each way
+on every port (``constraints/shift.sdc``). Every port is driven by a
+``BUFx4_ASAP7_75t_L`` and loaded with 10 fF in both modes
+(``constraints/interface.sdc``). The scan ports have no function in
+function mode, and they are timed on the budgets of their chain's clock so
+that no endpoint is left unconstrained.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Input, output budget
-   * - ``m_axi_*``, ``scan_in[0]`` to ``[6]``, ``scan_out[0]`` to ``[6]``
+     - Input delay, max and min
+     - Output delay, max and min
+   * - ``m_axi_*``
      - ``clk``
-     - 400 ps, 450 ps
-   * - ``ahb_*``, ``irq``, ``hresetn``, ``scan_in[7]``, ``scan_out[7]``
+     - 400 ps, 0 ps
+     - 450 ps, 0 ps
+   * - ``ahb_*``, ``irq``, ``hresetn``
      - ``hclk``
-     - 1.0 ns, 0.9 ns
+     - 1.0 ns, 0 ns
+     - 0.9 ns, 0 ns
+   * - ``scan_in[0]`` to ``[6]``, ``scan_out[0]`` to ``[6]``
+     - ``clk``
+     - 400 ps, 0 ps (shift mode 2.0 ns, 0 ns)
+     - 450 ps, 0 ps (shift mode 2.0 ns, 0 ns)
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``hclk``
+     - 1.0 ns, 0 ns (shift mode 2.0 ns, 0 ns)
+     - 0.9 ns, 0 ns (shift mode 2.0 ns, 0 ns)
    * - ``rst_n``
      - ``clk``
-     - one core period, no hold check
+     - at most one core period (943 ps) to the reset synchronizer, no hold check
+     -
+   * - ``scan_en``, ``scan_mode``
+     -
+     - held at 0 in function mode and at 1 in shift mode
+     -
 
-The Liberty model has no arc on 25 pins. The outputs ``m_axi_araddr[4:0]``,
-``m_axi_awaddr[4:0]``, ``m_axi_arlen[7:4]`` and ``m_axi_awlen[7:4]`` are tied
-low and show up as unconstrained endpoints at the top. The inputs
-``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``m_axi_bresp[0]`` and
-``m_axi_rresp[0]`` are not connected inside the block. ``scan_en`` and
-``scan_mode`` are held at 0 in the model. The model lists ``VDD`` and ``VSS``
-as signal inputs, without ``pg_pin``, and it carries no transition or
-capacitance limits. The views cover function mode only, so scan shift
-cannot be timed at the top from them.
+Each budget counts from the clock edge at one register clock pin inside the
+block, the pin nearest its clock's mean arrival (``-reference_pin``).
+Sign-off picks that pin at each corner on its own, and the view SDC takes
+one pin for SS, TT and FF together. The registers on port paths must stand
+within 5% of the period (47.15 ps for ``clk``) of the mean arrival, and
+sign-off read 38.3 ps at most in run signoff-07. A budget thus assumes that
+your registers on these ports get their clock edge together with the
+block's reference register, which sign-off found this long after the edge
+at the block's clock pin:
 
-The port budgets are set against the clock arrival at a register near the
-mean of the block's clock tree, and the views do not carry that arrival.
-Read with ideal clocks, the Liberty model of run signoff-06 gives 14 to
-126 ps more port slack than the block's own sign-off on the same budgets
-(``m_axi_wready`` +143.9 ps against +17.5 ps at SS). With propagated clocks
-and no clock tree at the top, its arcs keep the whole tree, and at SS the
-AXI outputs miss setup by up to 355.8 ps and the AXI inputs miss hold by up
-to 356.4 ps. You must therefore not take margin from the model's port
-slack.
+.. list-table::
+   :header-rows: 1
 
-``make views-check`` reads the views this way and reports the missing arcs,
-the supply pins and the SDC's reference pins. The views of run signoff-06
-have the earlier 401.76 x 103.68 um die, not the 4:1 outline.
+   * - Reference clock arrival, run signoff-07
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 435.9 ps
+     - 339.0 ps
+     - 283.7 ps
+   * - ``hclk``
+     - 158.0 ps
+     - 119.7 ps
+     - 97.8 ps
+
+Your clock tree must therefore deliver the edge to the block's ``clk`` and
+``hclk`` pins earlier than to your own port registers by about these
+delays.
+
+The block's worst port slack within these budgets at sign-off, read by
+``scripts/views_check/signoff_ports.py`` from run signoff-07's timing
+tables, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports, run signoff-07, function mode
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - ``m_axi_*``
+     - +9.1 ps
+     - +90.1 ps
+     - +182.5 ps
+     - +32.9 ps
+   * - ``ahb_*``, ``irq``
+     - +470.5 ps
+     - +52.2 ps
+     - +734.0 ps
+     - +20.3 ps
+   * - ``hresetn``
+     - +440.2 ps
+     - +58.4 ps
+     - +655.6 ps
+     - +22.9 ps
+   * - scan chains 0 to 6
+     - +112.7 ps
+     - +59.8 ps
+     - +247.4 ps
+     - +37.4 ps
+   * - scan chain 7
+     - +799.9 ps
+     - +47.8 ps
+     - +862.4 ps
+     - +19.4 ps
+   * - ``rst_n``
+     - +892.4 ps
+     -
+     - +916.6 ps
+     -
+
+The worst AXI setup path runs from ``m_axi_wready`` into the write-back
+registers. An input appears in sign-off's tables only where it starts the
+worst path of its endpoint, so the input figures are upper bounds.
+
+Liberty model
+~~~~~~~~~~~~~
+
+The Liberty model gives each input a setup and a hold requirement and each
+output a clock-to-output delay, all counted from the edge at the block's
+clock pin, so they contain the block's tree. A negative setup requirement
+means that the data may arrive after that edge. The model leaves out the
+port drivers (``set_drive 0``), so you add your own driver and wire.
+``scripts/views_check/liberty_ports.py`` reads the three models and prints
+the figures below, the worst requirement over the group's pins and both
+edges, and the clock-to-output range at 10 fF. The tables were printed from
+the views of run signoff-07 (``runs/signoff-07/liberty_ports.txt``)::
+
+    python3 scripts/views_check/liberty_ports.py --views build/mipgen/views --rst
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs, run signoff-07 (ps)
+     - Clock
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - ``m_axi_arready``
+     - ``clk``
+     - -37.0
+     - -56.4
+     - -63.4
+     - 271.8
+     - 225.7
+     - 198.5
+   * - ``m_axi_r*``
+     - ``clk``
+     - -2.1
+     - -42.2
+     - -60.6
+     - 271.4
+     - 227.7
+     - 203.2
+   * - ``m_axi_awready``
+     - ``clk``
+     - -24.9
+     - -41.6
+     - -48.7
+     - 270.3
+     - 224.5
+     - 196.7
+   * - ``m_axi_wready``
+     - ``clk``
+     - 1.7
+     - -1.4
+     - 2.8
+     - 260.6
+     - 217.7
+     - 191.8
+   * - ``m_axi_b*``
+     - ``clk``
+     - -9.7
+     - -40.4
+     - -54.2
+     - 263.4
+     - 221.1
+     - 194.9
+   * - ``ahb_*``
+     - ``hclk``
+     - 108.4
+     - 62.3
+     - 38.8
+     - 69.7
+     - 59.8
+     - 54.8
+   * - ``hresetn``
+     - ``hclk``
+     - 304.5
+     - 213.3
+     - 164.0
+     - 63.2
+     - 55.1
+     - 52.1
+   * - ``rst_n``
+     - ``clk``
+     - -400.4
+     - -306.6
+     - -253.0
+     -
+     -
+     -
+   * - ``scan_in[0]`` to ``[6]``
+     - ``clk``
+     - -136.0
+     - -84.1
+     - -57.5
+     - 305.4
+     - 239.1
+     - 201.9
+   * - ``scan_in[7]``
+     - ``hclk``
+     - -40.3
+     - -37.2
+     - -34.1
+     - 75.9
+     - 62.9
+     - 56.5
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs, run signoff-07, clock to output at 10 fF (ps)
+     - SS
+     - TT
+     - FF
+   * - ``m_axi_ar*``
+     - 552.1 to 800.9
+     - 423.0 to 601.3
+     - 346.9 to 487.5
+   * - ``m_axi_rready``
+     - 809.2 to 814.3
+     - 604.4 to 609.1
+     - 487.8 to 492.2
+   * - ``m_axi_aw*``
+     - 537.7 to 799.0
+     - 409.4 to 600.4
+     - 335.3 to 487.1
+   * - ``m_axi_w*``
+     - 536.1 to 808.6
+     - 407.3 to 603.7
+     - 333.6 to 486.8
+   * - ``m_axi_bready``
+     - 795.3 to 804.9
+     - 595.5 to 604.6
+     - 482.2 to 490.2
+   * - ``ahb_*``
+     - 494.1 to 675.6
+     - 356.9 to 484.8
+     - 278.3 to 377.4
+   * - ``irq``
+     - 323.6 to 323.8
+     - 235.2 to 240.4
+     - 184.3 to 191.1
+   * - ``scan_out[0]`` to ``[6]``
+     - 594.7 to 754.8
+     - 457.7 to 578.7
+     - 377.8 to 475.8
+   * - ``scan_out[7]``
+     - 323.8 to 331.0
+     - 238.7 to 239.6
+     - 187.2 to 188.4
+
+The model holds function mode only. 25 signal pins have no arc in it, as
+listed under the AXI4 and AHB-Lite ports above: the 18 tied AXI outputs,
+which show up as unconstrained endpoints at the top, the five unconnected
+inputs, and ``scan_en`` and ``scan_mode``, which are held at 0. The model
+lists ``VDD`` and ``VSS`` as signal inputs without ``pg_pin``, it carries no
+transition or capacitance limits and no leakage, and its area (21,569.9 um2)
+is not the area of the outline.
+
+You must not take margin from the model's port slack. Read at the top with
+ideal clocks, the views of run signoff-07 give more slack than sign-off on
+the same budgets (``m_axi_*`` setup +125.7 ps at SS against +9.1 ps). With
+propagated clocks and no clock tree at the top, the AXI outputs miss setup
+by up to 353.8 ps and the AXI inputs miss hold by up to 282.6 ps at SS,
+because the model's arcs then keep the whole tree. Restate the budgets of
+the table above on your own ports, and balance your clock tree against the
+block's as described under Budgets.
+
+What you provide around the block
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - What you must provide
+     - Basis
+   * - Input drive
+     - every input, ``clk`` and ``hclk`` among them, driven by a ``BUFx4_ASAP7_75t_L`` or a stronger cell close to the pin
+     - ``set_driving_cell`` on every input in the block's constraints
+   * - Input load
+     - up to 14.3 fF on ``ahb_hwdata``, 6.8 fF on ``m_axi_rdata``, 9.2 fF on ``scan_en`` and 2.5 fF on each clock pin (SS model, run signoff-07)
+     - Liberty model
+   * - Output load
+     - at most 10 fF of wire and receiver pins on every output, which is about 50 to 60 um of M4 or M5 wire and one receiver of about 1 fF (Physical design guide, Layer RC fit)
+     - ``set_load 10`` on every port
+   * - Supply
+     - every M9 stripe of VDD and VSS connected, through V9 from the Pad layer or with your M9 straps on them, and your grid's drop within what the block leaves (Power)
+     - sign-off's IR analysis with ideal supplies on all 19 M9 stripes of each net
+   * - Routing keep-out
+     - no routing over the outline on any layer. The abstract leaves the strip from x 403.92 um to the east edge and the lowest 0.133 um along the south edge unobstructed, so block them at the top too.
+     - abstract of run signoff-07
+   * - Clock pins
+     - the ``clk`` and ``hclk`` nets routed to the pins with double spacing, and the 1 um on each side of each pin that the block keeps free of other pins left free of your wires
+     - the block's pin keep-out (Physical design guide, Pins)
+   * - Resets
+     - the sequence under Resets, with ``rst_n`` asserted together with the interconnect's reset of the port
+     - Interface specification, Resets
+   * - Test controls
+     - ``scan_en`` and ``scan_mode`` tied to 0 in function
+     - case analysis in the function-mode constraints
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/mipgen/views`` from the final
+layout. It reads ``final.odb``, ``final.spef`` and ``final.gds``, and make
+builds them first where they are out of date. Each Liberty model comes from an
+OpenROAD session of its own, because with several corners loaded the fast
+model takes the slow corner's clock-to-output delays. The SS session also
+writes the abstract and copies the netlist and the SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Written by
+     - Use
+   * - ``mipgen.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` (``flow/views.tcl``)
+     - the abstract to place and route the top with: outline, signal pins on M4 and M5, supply pins on M8 and M9, obstruction on M1 to M9
+   * - ``mipgen_slow.lib``, ``mipgen_typical.lib``, ``mipgen_fast.lib``
+     - ``write_timing_model`` at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C) on the extracted layout (``flow/views.tcl``)
+     - the timing model to time the top with, function mode only
+   * - ``mipgen.v``
+     - copy of ``final.v``
+     - the netlist of the final layout, without supply connections, for flat timing and gate-level simulation
+   * - ``mipgen.spef``
+     - copy of ``final.spef``
+     - the parasitics of the final layout for SS, TT and FF
+   * - ``mipgen_func.sdc``, ``mipgen_shift.sdc``
+     - ``write_sdc`` on the final layout with its extraction at SS, TT and FF, one session for each mode (``flow/views_sdc.tcl``)
+     - the block's constraints of each mode for flat timing with the netlist view and the SPEF
+   * - ``mipgen.gds``
+     - copy of ``final.gds``, streamed by KLayout from ``final.def`` with the cells' GDS (``flow.mk``)
+     - the layout for the chip's stream-out
+
+One SPEF serves all three corners, because sign-off extracts the layout
+once, with one rule file, and times SS, TT and FF on that extraction.
+
+The view SDCs are resolved by ``write_sdc``, so they source no file and use
+no procedure of the sign-off tools, and every library cell is named without
+its library. Their port delays count from a register clock pin
+(``-reference_pin``) that only the netlist view contains, so they do not
+apply to the abstract and the Liberty model. In run signoff-07 the
+function-mode SDC sets 1,340 ``clk`` port delays against
+``u_encode.g_lane[0].u_encode_texel.texel_q2[41]_reg/CLK`` and 180 ``hclk``
+port delays against ``u_ahb_regs.descriptor[64]_reg/CLK``. The shift-mode
+SDC uses the same ``hclk`` pin, and for ``clk`` the ungated register
+``u_cdc.launch_valid_reg``. The pin is chosen among the registers that the
+clock reaches, and with ``scan_en`` at 1 OpenSTA passes no clock edge
+through the clock gates (Physical design guide, Checks). The SDCs' extra
+derate of the SRAM macros names their library cells, which only the
+netlist view instantiates.
+
+The SRAM macros' cells in the GDS are empty, because the kit has no layout
+for them, only their abstracts. In run signoff-07's ``final.gds`` the cells
+``fakeram7_128x64`` and ``fakeram_256x64`` hold no shapes, so a chip layout
+that takes in ``mipgen.gds`` has nothing inside the twelve macros.
+
+Read-back check
+~~~~~~~~~~~~~~~
+
+``make views-check`` reads the views as you would: for each corner it
+places the block in a one-instance top, checks the outline, the pin edges
+and the pin sets of the abstract, the Liberty model and the netlist view,
+checks that both mode SDCs stand alone, restates the port budgets on the
+top and times every port through the model. It rebuilds none of the views,
+and ``VIEWS_DIR`` names other views. The Hand-off view read-back guide
+gives its checks and limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item, views of run signoff-07
+     - SS
+     - TT
+     - FF
+   * - Verdict
+     - pass
+     - pass
+     - pass
+   * - Outline
+     - 406.080 x 101.520 um
+     - 406.080 x 101.520 um
+     - 406.080 x 101.520 um
+   * - Pins off their edge
+     - 0 of 765
+     - 0 of 765
+     - 0 of 765
+   * - Pins without arcs
+     - 25, all tied, unloaded or held constant
+     - 25, all tied, unloaded or held constant
+     - 25, all tied, unloaded or held constant
+   * - Unconstrained endpoints
+     - 18, all tied outputs
+     - 18, all tied outputs
+     - 18, all tied outputs
+   * - Worst ``m_axi_*`` slack, ideal clocks, setup and hold
+     - +125.7 ps, +149.7 ps
+     - +217.8 ps, +103.6 ps
+     - +261.6 ps, +77.2 ps
+
+These figures come from the check of commit bbb1207 on the views that the
+present view scripts wrote from run signoff-07's final layout
+(``runs/signoff-07/views_check_0223ba5.txt``). The earlier read-back of
+run signoff-07 (``runs/signoff-07/views_check.txt``) read the views that
+the run itself built with the earlier scripts, which wrote SS and FF models
+only and a copy of the flow's own SDC. It passed at both corners with the
+same figures, and its Liberty models and abstract are byte for byte those
+of the present views.
+
+Scan and test modes
+-------------------
+
+The block has two timing modes. In function mode both test controls are
+held at 0. In shift mode the tester holds both at 1 and drives both clock
+ports with a 200 MHz shift clock. Capture is not a constrained mode, and
+the views hold no model of shift mode, so you can time scan shift at the
+top only flat, with the netlist view, the SPEF and the shift-mode SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 943 ps, ``hclk`` 2.0 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 5.0 ns
+
+``scan_en`` selects the scan input of every flop and holds every clock gate
+open. ``scan_mode`` holds the core reset synchronizer inactive, so the core
+stays out of reset whatever ``rst_n`` does. The flow stitches eight chains
+after global placement (``flow/scan_stitch.tcl``). Chains 0 to 6 share the
+``clk`` flops in counts that differ by at most two, ordered by clock gate
+from west to east, and
+chain 7 holds the ``hclk`` flops. No chain mixes clocks. The two flops of
+the core reset synchronizer are the only flops outside the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Input
+     - Output
+     - Clock
+     - Flops, run signoff-07
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - ``clk``
+     - 2,069
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - ``clk``
+     - 2,068
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - ``clk``
+     - 2,067
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - ``clk``
+     - 2,068
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - ``clk``
+     - 2,067
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - ``clk``
+     - 2,068
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - ``clk``
+     - 2,068
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - ``hclk``
+     - 296
+
+The scan flops have only an inverted output, so every flop inverts the bit
+that it passes on. A bit leaves a chain of odd length inverted. The flow
+lists every chain of a run in order in
+``build/mipgen/reports/scan_chains.rpt``. In run signoff-07 the scan shift
+simulation shifted a pattern through all eight chains of the final netlist
+at once with no wrong or unknown bit.
