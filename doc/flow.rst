@@ -189,11 +189,11 @@ stops on a name in it that matches nothing.
      - streams the layout with the cells' GDS, leaving the SRAM macros abstract since they have none
      - a KLayout error
    * - ``views``
-     - ``flow/views.tcl``
-     - ``final.odb``, ``final.spef``
-     - ``views/NAME_slow.lib``, ``views/NAME_fast.lib``, the LEF abstract, netlist, SPEF and SDC
-     - writes a timing model in a session for each corner
-     - a session error
+     - ``flow/views.tcl``, ``flow/views_sdc.tcl``
+     - ``final.odb``, ``final.spef``, ``final.gds``
+     - ``views/NAME_slow.lib``, ``views/NAME_typical.lib``, ``views/NAME_fast.lib``, ``views/NAME_func.sdc``, ``views/NAME_shift.sdc``, the LEF abstract, netlist, SPEF and GDS
+     - writes a timing model in a session for each corner and the constraints of each mode with ``write_sdc`` in a session for each mode
+     - a session error, a written SDC that still sources a file or calls a clock-arrival procedure, or creates no clock
 
 The route stage logs the router's markers (``route: N violations left by
 the router``) and goes on, and neither routed stage stops on its antenna

@@ -480,9 +480,9 @@ folder that ``BLOCK_DIR`` names).
      - ``final.gds``
      - streams the layout with the cells' GDS through the flow's KLayout script; the SRAM macros have no GDS and stay abstract
    * - ``views``
-     - ``flow/views.tcl``
+     - ``flow/views.tcl``, ``flow/views_sdc.tcl``
      - ``views/``
-     - writes the Liberty model at each corner in a session of its own, the LEF abstract, netlist, SPEF and SDC
+     - writes the Liberty model at SS, TT and FF in a session of its own each, the LEF abstract, netlist and SPEF, an SDC for each mode, and copies the GDS
 
 A stage is redone when the content of one of its inputs changes, not its
 date, so a fresh checkout over a kept build folder redoes only what changed.
