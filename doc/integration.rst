@@ -12,8 +12,9 @@ The figures come from run signoff-07, the first whole sign-off run on the
 4:1 outline, and from the views that the present view scripts
 (``flow/views.tcl`` and ``flow/views_sdc.tcl``) wrote from that run's final
 layout. Each table names its run, so that the figures can be replaced from
-a later run. The block is not signed off. Run signoff-07 gave SIGNOFF FAIL
-on the slew of one net and on mutants, as its run record says.
+a later run. The block is not signed off. Run signoff-07 gave SIGNOFF FAIL,
+with the electrical check failed on the slew of one net and the mutants
+open, as its run record says.
 
 Outline and pins
 ----------------
