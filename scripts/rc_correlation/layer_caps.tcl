@@ -13,12 +13,27 @@ foreach {cut ohms} $::env(RC_CUTS) {
   [[ord::get_db_tech] findLayer $cut] setResistance $ohms
 }
 
+# Record the segments of sign-off's own extraction
+# An extraction drops the segment that would close a wire loop (a pin reached on two
+# paths, for example). Sign-off merges wires into that segment, so it loses their
+# capacitance, while the split loses a via or a shorter wire. Extract as sign-off does
+# first and keep each net's segments, named by the last shape they hold, so that the
+# split can leave out exactly the wires that sign-off leaves out.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules
+set signoff_segments {}
+foreach net [$block getNets] {
+  foreach rseg [$net getRSegs] {
+    dict set signoff_segments [$net getId],[$rseg getShapeId] [$rseg getResistance]
+  }
+}
+
 # Extract one segment per wire shape
 # Sign-off merges segments up to 50 ohm, which can join shapes of two layers into one
 # segment. With merging off, each segment's capacitance (ground and coupling, the latter
 # counted on both nets as in the SPEF totals) belongs to exactly one shape, whose layer is
-# known. Net totals are unchanged, and the caller checks them against sign-off's SPEF.
-define_process_corner -ext_model_index 0 X
+# known. Net totals are unchanged apart from the wires left out below, and the caller
+# checks them against sign-off's SPEF.
 extract_parasitics -ext_model_file $rules -max_res 0 -no_merge_via_res
 
 # Sum length, capacitance and resistance by layer and kind of net
@@ -47,6 +62,10 @@ if {[info exists ::env(RC_SEGMENTS)]} {
   close $pitches_file
 }
 set extracted 0
+set tolerance 0.01
+set unmatched 0
+set dropped_caps {}
+set dropped_counts {}
 set length {}
 set caps {}
 set resistances {}
@@ -79,10 +98,42 @@ foreach net [$block getNets] {
     }
   }
 
+  # Match every segment of sign-off to the split segments it spans
+  # Walk up from the split segment of the naming shape until the resistance adds up to
+  # sign-off's. Split segments that no walk reaches lie on wires that sign-off dropped.
+  set id [$net getId]
+  set rsegs [$net getRSegs]
+  array unset feeding
+  array unset kept
+  foreach rseg $rsegs {
+    set feeding([$rseg getTargetNode]) $rseg
+  }
+  foreach rseg $rsegs {
+    set key $id,[$rseg getShapeId]
+    if {![dict exists $signoff_segments $key]} {
+      continue
+    }
+    set target [dict get $signoff_segments $key]
+    set sum [$rseg getResistance]
+    set kept([$rseg getId]) 1
+    while {$sum < $target - $tolerance && [info exists feeding([$rseg getSourceNode])]} {
+      set rseg $feeding([$rseg getSourceNode])
+      if {[dict exists $signoff_segments $id,[$rseg getShapeId]] || [info exists kept([$rseg getId])]} {
+        break
+      }
+      set kept([$rseg getId]) 1
+      set sum [expr {$sum + [$rseg getResistance]}]
+    }
+    if {abs($sum - $target) > $tolerance} {
+      incr unmatched
+      puts "layer_caps: [$net getName] segment of shape [lindex [split $key ,] 1] is [format %.3f $target] ohm in sign-off, [format %.3f $sum] ohm in the split"
+    }
+  }
+
   # Capacitance and resistance of each segment, on its shape's layer
   set net_cap 0.0
   set net_res 0.0
-  foreach rseg [$net getRSegs] {
+  foreach rseg $rsegs {
     set shape [$wire getShape [$rseg getShapeId]]
     set cap [$rseg getCapacitance 0 1.0]
     set res [$rseg getResistance]
@@ -91,6 +142,13 @@ foreach net [$block getNets] {
       set key "[[$via getBottomLayer] getName]/[[$via getTopLayer] getName],$kind"
     } else {
       set key "[[$shape getTechLayer] getName],$kind"
+    }
+    if {![info exists kept([$rseg getId])]} {
+      add dropped_caps $key $cap
+      dict incr dropped_counts $key
+      continue
+    }
+    if {![$shape isVia]} {
       if {$segments_file ne ""} {
         puts $segments_file "$extracted\t[[$shape getTechLayer] getName]\t[$shape xMin]\t[$shape yMin]\t[$shape xMax]\t[$shape yMax]\t[format %.6g $cap]\t[format %.6g $res]"
       }
@@ -121,4 +179,12 @@ foreach key [lsort -unique [concat [dict keys $length] [dict keys $caps]]] {
   puts $layers_file "$layer\t$kind\t[format %.4f $microns]\t[format %.6g $cap]\t[format %.6g $res]\t$count"
 }
 close $layers_file
+# Name the wires left out, and fail if a segment of sign-off has no match
+foreach key [lsort [dict keys $dropped_caps]] {
+  puts "layer_caps: left out as sign-off does, $key: [dict get $dropped_counts $key] segments, [format %.4f [dict get $dropped_caps $key]] fF"
+}
+if {$unmatched} {
+  puts "layer_caps: $unmatched segments of sign-off have no match in the split"
+  exit 1
+}
 puts "layer_caps: $extracted nets written to $work/layer_caps.tsv and $work/net_caps.tsv"

@@ -49,12 +49,30 @@ resistances, but with merging off (`-max_res 0 -no_merge_via_res`). Each
 segment is then exactly one wire shape, and its capacitance (ground plus
 coupling, the coupling counted on both nets as in the SPEF totals) is booked
 to that shape's layer. Merging changes how wires are cut, not what they
-hold, so the split must give every net sign-off's total. The check fails
+hold, so apart from the wire loops below the split must give every net
+sign-off's total. The check fails
 unless the summed capacitance is within 0.1% of sign-off's and no net is off
 by more than both 5% and 0.05 fF. On routed windows of the placed design
 (up to 8,000 cells, with wires on M2 to M7), the totals agreed within
 0.005%, the lengths matched those of the DEF, and every segment's end point
 lay on the shape that its capacitance was booked to.
+
+An extraction drops the segment that would close a wire loop, for example a
+pin that the router reaches on two paths. With merging, that segment can
+hold whole wires, so sign-off loses their capacitance, while the split loses
+only a via or a shorter wire. In run signoff-07 this left net `_16598_`
+1.0922 fF in the split against 1.0309 fF in sign-off, the 0.061 fF of one
+M3 wire. The extraction session therefore first extracts the layout as
+sign-off does, matches each of sign-off's segments to the split segments
+whose resistance adds up to it, and leaves out the split segments that no
+segment of sign-off covers. Its log gives what was left out by layer (in
+run signoff-07, 40 wire segments and 1.00 fF in 34 nets, 35 of the segments
+on M3), and a segment of sign-off without a match fails the check.
+Sign-off also loses the coupling of neighbouring nets to those wires, which
+the split keeps (net `_53023_` in run signoff-07 is 0.010 fF high for its
+coupling to one of them). A few nets therefore stay slightly high, in run
+signoff-07 94 nets by 0.01% or more and by at most 0.049 fF. The session
+takes about 150 s and 3.8 GB.
 
 The report also gives the global router's length on each layer in the slack
 estimate below, so that you can tell a length error from an RC error. It
