@@ -493,12 +493,13 @@ Known limits
 Runs of the committed flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run signoff-07 is the first run with the fixed outline, the scan order by
-clock gate, the stage margins read from the table, the fitted layer RC, the
-entry buffers at the clock ports, the ``ICGx4`` gates and the ``BUFx12``
-leaves. Its routed repair stage was changed after it (see below), and run
-eco-02 ran the changed stage on a copy of its build. No run of the whole
-flow from a clean checkout covers that last change.
+Run signoff-08 is the release build of the flow as it is handed on. It ran
+from a clean checkout with the margins from runs signoff-04 to -07 and the
+present views, and ended at SIGNOFF OPEN (mutants open). Its own checks left
+three known limits open: the clock tree slew inside the tree, M7's layer RC
+and the setup margin at placement (README, Open items). Its routed repair
+found nothing to mend, so the repair's buffering and incremental routing
+have run only on a copy of run signoff-07's build (run eco-02).
 
 Detailed routing memory
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -552,6 +553,10 @@ in run eco-02.
      - routed repair, 32 nets routed again
      - 25 min
      - 45.3 GB
+   * - signoff-08
+     - route
+     - 52 min
+     - 36.3 GB
 
 Run signoff-01's record notes that a second routing run of flow-05 was
 stopped after its first pass, at 35 GB, for that reason.

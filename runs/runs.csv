@@ -45,3 +45,8 @@ signoff-07,2026-12-27,661cf7b,grt,18.1,0.0,12.7,0,-,16067.7,121440
 signoff-07,2026-12-27,661cf7b,route,-14.3,-398.0,5.8,-,0,16067.7,121440
 signoff-07,2026-12-27,661cf7b,final,9.3,0.0,5.8,-,0,16067.7,121440
 eco-02,2026-12-27,e1563cc,final,11.0,0.0,5.8,-,0,16067.8,121441
+signoff-08,2026-12-27,0223ba5,place,-0.6,-0.6,-17.2,-,-,15059.4,109952
+signoff-08,2026-12-27,0223ba5,cts,46.2,0.0,2.2,-,-,15937.8,119635
+signoff-08,2026-12-27,0223ba5,grt,30.9,0.0,12.5,0,-,15976.3,120146
+signoff-08,2026-12-27,0223ba5,route,13.9,0.0,5.5,-,0,15976.3,120146
+signoff-08,2026-12-27,0223ba5,final,13.9,0.0,5.5,-,0,15976.3,120146
