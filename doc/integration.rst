@@ -8,13 +8,20 @@ the copy engine to the north and the texture unit to the south. This guide
 tells you what the block presents at its edges and what you must provide
 around it.
 
-The figures come from run signoff-07, the first whole sign-off run on the
-4:1 outline, and from the views that the present view scripts
-(``flow/views.tcl`` and ``flow/views_sdc.tcl``) wrote from that run's final
-layout. Each table names its run, so that the figures can be replaced from
-a later run. The block is not signed off. Run signoff-07 gave SIGNOFF FAIL,
-with the electrical check failed on the slew of one net and the mutants
-open, as its run record says.
+The figures come from run signoff-08, a whole sign-off run started on a
+clean clone at commit 0223ba5, and from the views that this run wrote from
+its final layout with ``flow/views.tcl`` and ``flow/views_sdc.tcl``. Each
+table names its run, so that the figures can be replaced from a later run.
+The block is not signed off. Run signoff-08 gave SIGNOFF OPEN with 26 checks
+passed, among them every timing, electrical and physical check (worst slack
++13.1 ps setup at SS and +5.5 ps hold at FF). The mutant check stayed open,
+with 25 of 30 mutants caught where sign-off asks for 85%. Three of the
+project's own checks that ``make signoff`` runs after sign-off failed in
+that run. The clock slew check, which reads every pin of the clock tree at
+each corner against 60 ps, found 117.3 ps at SS at the input of a leaf
+buffer and 64.1 ps at a register clock pin, whereas sign-off reads the
+register clock pins at TT only (57.6 ps). The RC correlation and the stage
+margins, which judge the flow's estimates rather than the block, failed too.
 
 Outline and pins
 ----------------
@@ -31,23 +38,24 @@ design guide, Floorplan).
      - Source
    * - Die
      - 406.08 x 101.52 um (41,225 um2), 4:1
-     - ``core_size`` and ``core_margin`` in ``design/mipgen/block.tcl``, abstract of run signoff-07
+     - ``core_size`` and ``core_margin`` in ``design/mipgen/block.tcl``, abstract of run signoff-08
    * - Core
      - 401.76 x 97.2 um from (2.16, 2.16)
      - ``design/mipgen/block.tcl``
    * - Obstruction
      - M1 to M9 over x 0 to 403.92 um, y 0.133 to 101.52 um
-     - abstract of run signoff-07
+     - abstract of run signoff-08
    * - Signal pins
      - 765 (109 west, 656 north), none on the south and east edges
-     - abstract of run signoff-07
+     - abstract of run signoff-08
 
 Every signal pin lies on the die edge, 0.084 um deep and 0.024 um wide, on
 M4 along the west edge and on M5 along the north edge. Pins are at least
 two tracks apart (0.096 um). ``design/mipgen/pins.tcl`` fixes the edge and
 the stretch of edge of each port group, and the pin placer chooses the
-order within it, so the positions in the last column change from run to
-run.
+order within it, so the positions in the last column can change from run
+to run. The abstract of run signoff-08 is byte for byte that of run
+signoff-07, so the pins did not move between the two.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +65,7 @@ run.
      - Pins
      - Layer
      - Allowed stretch
-     - Used in run signoff-07
+     - Used in run signoff-08
    * - West
      - ``ahb_*``, ``irq``, ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
      - 109
@@ -78,10 +86,10 @@ run.
      - x 183.71 to 236.51 um, and the unloaded ``m_axi_rresp[0]`` at 403.84 um
 
 The clock pins are placed before the others. ``clk`` sits at mid-height of
-the core on the west edge (y = 50.748 um in run signoff-07) and ``hclk``
+the core on the west edge (y = 50.748 um in run signoff-08) and ``hclk``
 3.5 um below it (y = 47.244 um). No other pin lies within 1 um of either,
 because their root nets carry double spacing (Physical design guide,
-Pins). The nearest neighbours in run signoff-07 are 1.008 um from ``hclk``
+Pins). The nearest neighbours in run signoff-08 are 1.008 um from ``hclk``
 and 1.056 um from ``clk``.
 
 The supply pins are on M8 and M9 and are described under Power below.
@@ -133,26 +141,26 @@ the block's registers as its clock tree arcs:
 .. list-table::
    :header-rows: 1
 
-   * - Clock tree delay, run signoff-07 (ps)
+   * - Clock tree delay, run signoff-08 (ps)
      - SS
      - TT
      - FF
    * - ``clk``, early
-     - 380.6 to 418.2
-     - 297.3 to 317.5
-     - 249.6 to 260.2
+     - 382.6 to 422.3
+     - 299.3 to 320.2
+     - 251.8 to 263.1
    * - ``clk``, late
-     - 475.4 to 518.9
-     - 371.2 to 395.8
-     - 315.0 to 334.0
+     - 499.3 to 546.7
+     - 386.8 to 411.1
+     - 322.9 to 338.2
    * - ``hclk``, early
-     - 128.5 to 144.3
-     - 99.4 to 106.5
-     - 82.8 to 86.4
+     - 128.3 to 144.0
+     - 99.6 to 106.4
+     - 82.8 to 86.1
    * - ``hclk``, late
-     - 141.7 to 157.1
-     - 111.0 to 118.1
-     - 93.7 to 97.5
+     - 139.8 to 155.0
+     - 109.0 to 115.8
+     - 91.3 to 94.9
 
 The two figures of each range are the rising and the falling edge.
 
@@ -284,8 +292,8 @@ below are in the block's coordinates, with k counting from 0.
    :header-rows: 1
 
    * - Net
-     - M9 pins, abstract of run signoff-07
-     - M8 pins, abstract of run signoff-07
+     - M9 pins, abstract of run signoff-08
+     - M8 pins, abstract of run signoff-08
    * - VSS
      - 19 stripes at x = 3.36 + 21.6 k to 4.96 + 21.6 k um, y 2.151 to 99.369 um
      - 5 stripes at y = 3.36 + 21.6 k to 4.96 + 21.6 k um, x 2.16 to 403.92 um
@@ -294,7 +302,7 @@ below are in the block's coordinates, with k counting from 0.
      - 5 stripes at y = 5.96 + 21.6 k to 7.56 + 21.6 k um, x 2.16 to 403.92 um
 
 Sign-off's static analysis held every one of the 19 M9 stripes of each net
-at the ideal supply. Its worst drop in run signoff-07 lies on the west
+at the ideal supply. Its worst drop in run signoff-08 lies on the west
 macro of the fourth line buffer pair (``u_line_buffer.u_slot3_even``) on
 both rails:
 
@@ -302,7 +310,7 @@ both rails:
    :header-rows: 1
 
    * - Rail
-     - Worst drop, run signoff-07
+     - Worst drop, run signoff-08
      - Limit
      - Share of the limit used
    * - VDD
@@ -375,7 +383,7 @@ block, the pin nearest its clock's mean arrival (``-reference_pin``).
 Sign-off picks that pin at each corner on its own, and the view SDC takes
 one pin for SS, TT and FF together. The registers on port paths must stand
 within 5% of the period (47.15 ps for ``clk``) of the mean arrival, and
-sign-off read 38.3 ps at most in run signoff-07. A budget thus assumes that
+sign-off read 24.0 ps at most in run signoff-08. A budget thus assumes that
 your registers on these ports get their clock edge together with the
 block's reference register, which sign-off found this long after the edge
 at the block's clock pin:
@@ -383,64 +391,64 @@ at the block's clock pin:
 .. list-table::
    :header-rows: 1
 
-   * - Reference clock arrival, run signoff-07
+   * - Reference clock arrival, run signoff-08
      - SS
      - TT
      - FF
    * - ``clk``
-     - 435.9 ps
-     - 339.0 ps
-     - 283.7 ps
+     - 442.3 ps
+     - 344.0 ps
+     - 288.0 ps
    * - ``hclk``
-     - 158.0 ps
-     - 119.7 ps
-     - 97.8 ps
+     - 156.3 ps
+     - 118.1 ps
+     - 96.3 ps
 
 Your clock tree must therefore deliver the edge to the block's ``clk`` and
 ``hclk`` pins earlier than to your own port registers by about these
 delays.
 
 The block's worst port slack within these budgets at sign-off, read by
-``scripts/views_check/signoff_ports.py`` from run signoff-07's timing
+``scripts/views_check/signoff_ports.py`` from run signoff-08's timing
 tables, is:
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports, run signoff-07, function mode
+   * - Ports, run signoff-08, function mode
      - Setup SS
      - Hold SS
      - Setup FF
      - Hold FF
    * - ``m_axi_*``
-     - +9.1 ps
-     - +90.1 ps
-     - +182.5 ps
-     - +32.9 ps
+     - +13.1 ps
+     - +55.4 ps
+     - +190.2 ps
+     - +16.4 ps
    * - ``ahb_*``, ``irq``
-     - +470.5 ps
-     - +52.2 ps
-     - +734.0 ps
-     - +20.3 ps
+     - +455.2 ps
+     - +59.1 ps
+     - +715.6 ps
+     - +24.6 ps
    * - ``hresetn``
-     - +440.2 ps
-     - +58.4 ps
-     - +655.6 ps
-     - +22.9 ps
+     - +442.8 ps
+     - +56.5 ps
+     - +658.5 ps
+     - +22.3 ps
    * - scan chains 0 to 6
-     - +112.7 ps
-     - +59.8 ps
-     - +247.4 ps
-     - +37.4 ps
+     - +140.9 ps
+     - +40.4 ps
+     - +262.1 ps
+     - +26.5 ps
    * - scan chain 7
-     - +799.9 ps
-     - +47.8 ps
-     - +862.4 ps
-     - +19.4 ps
+     - +803.5 ps
+     - +45.8 ps
+     - +864.2 ps
+     - +17.7 ps
    * - ``rst_n``
-     - +892.4 ps
+     - +891.7 ps
      -
-     - +916.6 ps
+     - +916.3 ps
      -
 
 The worst AXI setup path runs from ``m_axi_wready`` into the write-back
@@ -458,14 +466,14 @@ port drivers (``set_drive 0``), so you add your own driver and wire.
 ``scripts/views_check/liberty_ports.py`` reads the three models and prints
 the figures below, the worst requirement over the group's pins and both
 edges, and the clock-to-output range at 10 fF. The tables were printed from
-the views of run signoff-07 (``runs/signoff-07/liberty_ports.txt``)::
+the views of run signoff-08 (``runs/signoff-08/liberty_ports.txt``)::
 
     python3 scripts/views_check/liberty_ports.py --views build/mipgen/views --rst
 
 .. list-table::
    :header-rows: 1
 
-   * - Inputs, run signoff-07 (ps)
+   * - Inputs, run signoff-08 (ps)
      - Clock
      - Setup SS
      - Setup TT
@@ -475,142 +483,142 @@ the views of run signoff-07 (``runs/signoff-07/liberty_ports.txt``)::
      - Hold FF
    * - ``m_axi_arready``
      - ``clk``
-     - -37.0
-     - -56.4
-     - -63.4
-     - 271.8
-     - 225.7
-     - 198.5
+     - -78.9
+     - -84.7
+     - -83.6
+     - 300.2
+     - 243.3
+     - 210.0
    * - ``m_axi_r*``
      - ``clk``
-     - -2.1
-     - -42.2
-     - -60.6
-     - 271.4
-     - 227.7
-     - 203.2
+     - -61.7
+     - -77.9
+     - -77.7
+     - 316.6
+     - 258.3
+     - 225.6
    * - ``m_axi_awready``
      - ``clk``
-     - -24.9
-     - -41.6
-     - -48.7
-     - 270.3
-     - 224.5
-     - 196.7
+     - -45.4
+     - -56.8
+     - -61.2
+     - 290.0
+     - 236.3
+     - 205.0
    * - ``m_axi_wready``
      - ``clk``
-     - 1.7
-     - -1.4
-     - 2.8
-     - 260.6
-     - 217.7
-     - 191.8
+     - -11.8
+     - -14.2
+     - -10.5
+     - 285.5
+     - 234.3
+     - 203.9
    * - ``m_axi_b*``
      - ``clk``
-     - -9.7
-     - -40.4
-     - -54.2
-     - 263.4
-     - 221.1
-     - 194.9
+     - -39.0
+     - -62.7
+     - -72.8
+     - 281.7
+     - 236.3
+     - 207.9
    * - ``ahb_*``
      - ``hclk``
-     - 108.4
-     - 62.3
-     - 38.8
-     - 69.7
-     - 59.8
-     - 54.8
+     - 104.0
+     - 60.4
+     - 37.9
+     - 60.6
+     - 53.2
+     - 48.4
    * - ``hresetn``
      - ``hclk``
-     - 304.5
-     - 213.3
-     - 164.0
-     - 63.2
-     - 55.1
-     - 52.1
+     - 304.8
+     - 212.3
+     - 163.2
+     - 62.4
+     - 54.7
+     - 50.9
    * - ``rst_n``
      - ``clk``
-     - -400.4
-     - -306.6
-     - -253.0
+     - -399.1
+     - -305.5
+     - -252.2
      -
      -
      -
    * - ``scan_in[0]`` to ``[6]``
      - ``clk``
-     - -136.0
-     - -84.1
-     - -57.5
-     - 305.4
-     - 239.1
-     - 201.9
+     - -173.9
+     - -121.5
+     - -91.9
+     - 331.7
+     - 257.8
+     - 217.1
    * - ``scan_in[7]``
      - ``hclk``
-     - -40.3
-     - -37.2
-     - -34.1
-     - 75.9
-     - 62.9
-     - 56.5
+     - -41.8
+     - -37.8
+     - -34.2
+     - 76.4
+     - 63.7
+     - 56.9
 
 .. list-table::
    :header-rows: 1
 
-   * - Outputs, run signoff-07, clock to output at 10 fF (ps)
+   * - Outputs, run signoff-08, clock to output at 10 fF (ps)
      - SS
      - TT
      - FF
    * - ``m_axi_ar*``
-     - 552.1 to 800.9
-     - 423.0 to 601.3
-     - 346.9 to 487.5
+     - 523.6 to 773.7
+     - 400.1 to 587.2
+     - 328.0 to 482.2
    * - ``m_axi_rready``
-     - 809.2 to 814.3
-     - 604.4 to 609.1
-     - 487.8 to 492.2
+     - 778.1 to 785.0
+     - 590.5 to 597.2
+     - 486.5 to 492.4
    * - ``m_axi_aw*``
-     - 537.7 to 799.0
-     - 409.4 to 600.4
-     - 335.3 to 487.1
+     - 564.2 to 777.4
+     - 429.8 to 588.4
+     - 352.9 to 482.1
    * - ``m_axi_w*``
-     - 536.1 to 808.6
-     - 407.3 to 603.7
-     - 333.6 to 486.8
+     - 561.2 to 763.1
+     - 428.2 to 576.7
+     - 351.6 to 471.8
    * - ``m_axi_bready``
-     - 795.3 to 804.9
-     - 595.5 to 604.6
-     - 482.2 to 490.2
+     - 768.9 to 783.4
+     - 581.4 to 593.6
+     - 476.6 to 486.5
    * - ``ahb_*``
-     - 494.1 to 675.6
-     - 356.9 to 484.8
-     - 278.3 to 377.4
+     - 494.0 to 688.9
+     - 351.8 to 498.7
+     - 272.5 to 393.8
    * - ``irq``
-     - 323.6 to 323.8
-     - 235.2 to 240.4
-     - 184.3 to 191.1
+     - 311.4 to 312.9
+     - 226.9 to 231.9
+     - 178.2 to 184.5
    * - ``scan_out[0]`` to ``[6]``
-     - 594.7 to 754.8
-     - 457.7 to 578.7
-     - 377.8 to 475.8
+     - 605.9 to 733.5
+     - 466.9 to 569.3
+     - 385.2 to 474.2
    * - ``scan_out[7]``
-     - 323.8 to 331.0
-     - 238.7 to 239.6
-     - 187.2 to 188.4
+     - 330.1 to 338.3
+     - 243.1 to 244.2
+     - 190.5 to 191.8
 
 The model holds function mode only. 25 signal pins have no arc in it, as
 listed under the AXI4 and AHB-Lite ports above: the 18 tied AXI outputs,
 which show up as unconstrained endpoints at the top, the five unconnected
 inputs, and ``scan_en`` and ``scan_mode``, which are held at 0. The model
 lists ``VDD`` and ``VSS`` as signal inputs without ``pg_pin``, it carries no
-transition or capacitance limits and no leakage, and its area (21,569.9 um2)
-is not the area of the outline.
+transition or capacitance limits and no leakage, and its area (21,479.3 um2
+in run signoff-08) is not the area of the outline.
 
 You must not take margin from the model's port slack. Read at the top with
-ideal clocks, the views of run signoff-07 give more slack than sign-off on
-the same budgets (``m_axi_*`` setup +125.7 ps at SS against +9.1 ps). With
+ideal clocks, the views of run signoff-08 give more slack than sign-off on
+the same budgets (``m_axi_*`` setup +142.9 ps at SS against +13.1 ps). With
 propagated clocks and no clock tree at the top, the AXI outputs miss setup
-by up to 353.8 ps and the AXI inputs miss hold by up to 282.6 ps at SS,
+by up to 324.2 ps and the AXI inputs miss hold by up to 327.2 ps at SS,
 because the model's arcs then keep the whole tree. Restate the budgets of
 the table above on your own ports, and balance your clock tree against the
 block's as described under Budgets.
@@ -628,7 +636,7 @@ What you provide around the block
      - every input, ``clk`` and ``hclk`` among them, driven by a ``BUFx4_ASAP7_75t_L`` or a stronger cell close to the pin
      - ``set_driving_cell`` on every input in the block's constraints
    * - Input load
-     - up to 14.3 fF on ``ahb_hwdata``, 6.8 fF on ``m_axi_rdata``, 9.2 fF on ``scan_en`` and 2.5 fF on each clock pin (SS model, run signoff-07)
+     - up to 15.2 fF on ``ahb_hwdata``, 10.2 fF on ``m_axi_rdata``, 10.1 fF on ``scan_en`` and 2.5 fF on each clock pin (SS model, run signoff-08)
      - Liberty model
    * - Output load
      - at most 10 fF of wire and receiver pins on every output, which is about 50 to 60 um of M4 or M5 wire and one receiver of about 1 fF (Physical design guide, Layer RC fit)
@@ -638,7 +646,7 @@ What you provide around the block
      - sign-off's IR analysis with ideal supplies on all 19 M9 stripes of each net
    * - Routing keep-out
      - no routing over the outline on any layer. The abstract leaves the strip from x 403.92 um to the east edge and the lowest 0.133 um along the south edge unobstructed, so block them at the top too.
-     - abstract of run signoff-07
+     - abstract of run signoff-08
    * - Clock pins
      - the ``clk`` and ``hclk`` nets routed to the pins with double spacing, and the 1 um on each side of each pin that the block keeps free of other pins left free of your wires
      - the block's pin keep-out (Physical design guide, Pins)
@@ -691,19 +699,19 @@ The view SDCs are resolved by ``write_sdc``, so they source no file and use
 no procedure of the sign-off tools, and every library cell is named without
 its library. Their port delays count from a register clock pin
 (``-reference_pin``) that only the netlist view contains, so they do not
-apply to the abstract and the Liberty model. In run signoff-07 the
+apply to the abstract and the Liberty model. In run signoff-08 the
 function-mode SDC sets 1,340 ``clk`` port delays against
-``u_encode.g_lane[0].u_encode_texel.texel_q2[41]_reg/CLK`` and 180 ``hclk``
-port delays against ``u_ahb_regs.descriptor[64]_reg/CLK``. The shift-mode
-SDC uses the same ``hclk`` pin, and for ``clk`` the ungated register
-``u_cdc.launch_valid_reg``. The pin is chosen among the registers that the
+``u_encode.u_skid_buffer.skid_data[11]_reg/CLK`` and 180 ``hclk`` port
+delays against ``u_cdc.launch_descriptor[5]_reg/CLK``. The shift-mode SDC
+uses the same ``hclk`` pin, and for ``clk`` the ungated register
+``u_cdc.finish_code[1]_reg``. The pin is chosen among the registers that the
 clock reaches, and with ``scan_en`` at 1 OpenSTA passes no clock edge
 through the clock gates (Physical design guide, Checks). The SDCs' extra
 derate of the SRAM macros names their library cells, which only the
 netlist view instantiates.
 
 The SRAM macros' cells in the GDS are empty, because the kit has no layout
-for them, only their abstracts. In run signoff-07's ``final.gds`` the cells
+for them, only their abstracts. In run signoff-08's ``mipgen.gds`` the cells
 ``fakeram7_128x64`` and ``fakeram_256x64`` hold no shapes, so a chip layout
 that takes in ``mipgen.gds`` has nothing inside the twelve macros.
 
@@ -721,7 +729,7 @@ gives its checks and limits.
 .. list-table::
    :header-rows: 1
 
-   * - Item, views of run signoff-07
+   * - Item, views of run signoff-08
      - SS
      - TT
      - FF
@@ -746,18 +754,12 @@ gives its checks and limits.
      - 18, all tied outputs
      - 18, all tied outputs
    * - Worst ``m_axi_*`` slack, ideal clocks, setup and hold
-     - +125.7 ps, +149.7 ps
-     - +217.8 ps, +103.6 ps
-     - +261.6 ps, +77.2 ps
+     - +142.9 ps, +133.3 ps
+     - +228.9 ps, +93.0 ps
+     - +273.0 ps, +68.5 ps
 
-These figures come from the check of commit bbb1207 on the views that the
-present view scripts wrote from run signoff-07's final layout
-(``runs/signoff-07/views_check_0223ba5.txt``). The earlier read-back of
-run signoff-07 (``runs/signoff-07/views_check.txt``) read the views that
-the run itself built with the earlier scripts, which wrote SS and FF models
-only and a copy of the flow's own SDC. It passed at both corners with the
-same figures, and its Liberty models and abstract are byte for byte those
-of the present views.
+These figures come from the check that run signoff-08's ``make signoff``
+ran on the views it had just written (``runs/signoff-08/views_check.txt``).
 
 Scan and test modes
 -------------------
@@ -800,7 +802,7 @@ the core reset synchronizer are the only flops outside the chains.
      - Input
      - Output
      - Clock
-     - Flops, run signoff-07
+     - Flops, run signoff-08
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
@@ -845,6 +847,6 @@ the core reset synchronizer are the only flops outside the chains.
 The scan flops have only an inverted output, so every flop inverts the bit
 that it passes on. A bit leaves a chain of odd length inverted. The flow
 lists every chain of a run in order in
-``build/mipgen/reports/scan_chains.rpt``. In run signoff-07 the scan shift
+``build/mipgen/reports/scan_chains.rpt``. In run signoff-08 the scan shift
 simulation shifted a pattern through all eight chains of the final netlist
 at once with no wrong or unknown bit.
