@@ -28,7 +28,7 @@ the die origin.
 
    * - Figure
      - Value
-   * - Cells after the scan swap (one lane, run signoff-07)
+   * - Cells after the scan swap (one lane, run signoff-08)
      - 14,433 um2
    * - Macros (8 x 361.2 and 4 x 702.2 um2)
      - 5,698 um2
@@ -40,7 +40,10 @@ the die origin.
      - 401.76 x 97.2 um (39,051 um2, 51.6% at the floorplan)
 
 A die height of 101.52 um (47 steps) gives 51.6%, the nearest to 52% on
-2.16 um steps, and run signoff-07's floorplan read 51.6%. The outline was
+2.16 um steps, and run signoff-08's floorplan read 51.6%. Repair, the clock
+trees and hold buffers took its routed layout to 15,976 um2 of cells and
+55.8% with the tap cells counted (sign-off's placement check), or 55.5%
+without them (the floorplan check). The outline was
 fixed at the RTL freeze by setting ``core_size`` in
 ``design/mipgen/block.tcl``, so the floorplan no longer moves with small RTL
 changes. Runs signoff-01 to -06 were built on an earlier outline, derived
@@ -82,7 +85,8 @@ Regions
 Regions are not fenced. Their widths are derived from the cell area of their
 units at 55% local density, and the floorplan writes them to
 ``build/mipgen/reports/regions.rpt``. The figures below are those of run
-signoff-07 (``runs/signoff-07/regions.rpt``).
+signoff-08, whose ``regions.rpt`` matches that of run signoff-07
+(``runs/signoff-07/regions.rpt``) line for line.
 
 .. list-table::
    :header-rows: 1
@@ -201,8 +205,9 @@ default arrays break the V6 and V8 spacing rules.
 The static drop must stay below 2.5% of 0.63 V (15.75 mV) on each rail. The
 macros draw 8 x 2 + 4 x 3 = 28 mW, which is 44 mA at 0.63 V. The platform
 gives M8 and M9 no resistance, so the set-up adds 8.4 and 8.9 mohm a square
-for them, and the drop itself is judged at sign-off. Run signoff-07 read
-1.97%.
+for them, and the drop itself is judged at sign-off. Run signoff-08 read
+1.97% on VDD (13.8 mV) and 1.81% on VSS, both at the line buffer macro
+``u_slot3_even``, with 88.8 mW at the workload.
 
 Clock plan
 ----------
@@ -221,18 +226,21 @@ of its own tree (177 ps of slew at SS at ``x1`` on run signoff-06's
 placement estimate, 50 ps at ``x4``). The leaf buffers are ``BUFx12``,
 whose smaller input loads the nets above them less than a ``BUFx24``, and
 the builder buffers long wires from each root (``-repair_clock_nets``).
-On run signoff-07's routed layout ``make clock-slew`` read 36.4 ps at the
-``clk`` port and 51.6 ps at the slowest gate output at SS, but 119.6 ps at
-SS and 122.0 ps at FF at the inputs of leaf buffers and macro clock buffers,
-48 to 59 pins over 60 ps in each mode and corner. The builder's lowest
-H-tree nets join up to 28 leaf buffers over about 130 um. Neither a slew
+On run signoff-08's routed layout ``make clock-slew`` read 36.3 ps at the
+``clk`` port and 48.1 ps at the slowest gate output at SS, but 117.3 ps at
+SS and 122.3 ps at FF at the inputs of leaf buffers and macro clock buffers,
+50 to 66 pins over 60 ps in each mode and corner. The slowest net is one of
+the builder's lowest H-tree nets in the horizontal filter, whose ``BUFx24``
+drives 12 leaf buffers 65 to 87 um west of it over 118 um of wire. The net
+that feeds the macro buffers of line buffer slots 2 and 3 reaches 105 um
+from its driver (both read from that run's ``final.def``). Neither a slew
 limit in its characterization, nor buffers every 50 or 30 um, nor two
 clustering levels, nor smaller clusters brought the slowest pin of run
 signoff-06's placement under 124 ps, and a buffer for each group of loads
 on the slow tree nets (88 ps) raised the setup skew from 322 to 375 ps, so
-it was not adopted. The SRAM clock pins are taken off
-the tree while it is built, because the builder would otherwise balance them
-with the registers. Once the tree stands, each macro is hung on its own
+it was not adopted. The SRAM clock pins are taken off the tree while it is
+built, because the builder would otherwise balance them with the
+registers. Once the tree stands, each macro is hung on its own
 gate's branch behind a ``BUFx8`` of its own, 2 um from its clock pin, so
 that the branch's wire and load do not slow its edge. The tap is the branch
 net whose arrival, with that buffer, comes nearest to 40 ps before the mean
@@ -262,9 +270,10 @@ ps, and every port skew item passed. In run signoff-05 the step swapped
 the same leaf buffer (the flow's figure fell from 56.3 to 43.8 ps, 1.6 ps
 beyond its target, since the buffer has no faster Vt), and sign-off read a
 port skew of 40.5 ps at most; in run signoff-06 the same swap took the
-flow's figure from 57.8 to 45.1 ps, and sign-off read 41.9 ps at FF. In run
-signoff-07 no port register stood beyond the target before the step, and
-sign-off read 38.3 ps (39.0 ps after the routed repair of run eco-02).
+flow's figure from 57.8 to 45.1 ps, and sign-off read 41.9 ps at FF. In
+runs signoff-07 and -08 no port register stood beyond the target before the
+step (42.2 ps for ``clk``), and run signoff-08's sign-off read a port skew
+of 24.0 ps (``clk``, SS).
 
 Sign-off limits the clock slew at every register clock pin to 60 ps at TT.
 The tree builder's clusters are asked to stay within 40 um, but a leaf net
@@ -296,10 +305,16 @@ to ``cts_tree_clock_slew.rpt`` and ``grt_clock_slew.rpt``.
      - six buffers for 19 registers on eight nets
      - 50.1 ps (53 pins over 45 ps) and 57.2 ps (102 pins over)
      - 52.5 ps
+   * - signoff-08
+     - five buffers for 14 registers on seven nets
+     - 47.4 ps (17 pins over 45 ps) and 58.5 ps (53 pins over)
+     - 57.6 ps
 
-With the tree of run signoff-07 (entry buffers, ``ICGx4`` gates and
-``BUFx12`` leaves) the step no longer holds its 45 ps target, and why was
-not analysed.
+With the tree of runs signoff-07 and -08 (entry buffers, ``ICGx4`` gates
+and ``BUFx12`` leaves) the step no longer holds its 45 ps target, and why
+was not analysed. Run signoff-08's slowest register clock pin
+(``coarse_sign_q_reg`` of horizontal filter channel 2) stands 2.4 ps under
+sign-off's limit.
 
 The ``hclk`` tree stays in the west column, where all of its registers are.
 Clock wires are estimated on M5, whose 19 ohm/um is closer to the tree's real
@@ -583,8 +598,8 @@ meets a cell that it can't pass. The reports are in
 it fails on all three. On run signoff-06's layout the check read the same
 37.1 ps at the slowest register clock pin at TT as sign-off, and 192.8 ps at
 SS on the trunk's root buffer input, which the port drove over 182 um of
-wire. On run signoff-07's layout it read 52.5 ps at the slowest register
-clock pin at TT, as sign-off did, and failed on 48 to 59 pins in each mode
+wire. On run signoff-08's layout it read 57.6 ps at the slowest register
+clock pin at TT, as sign-off did, and failed on 50 to 66 pins in each mode
 and corner (see Clock plan).
 
 Stage settings
@@ -739,12 +754,38 @@ share stays between about 34% and 56%. A layout outside that band fails the
 check on M7 with these values, although M7 holds 0.2% of the wire
 capacitance.
 
-On run signoff-07's layout, which the values were not fitted on, the check
-read M2 to M6 within 1.2% of the extraction and M7 at -2.1% on 1,264 um, and
-the global-route estimate put all 500 worst setup endpoints within 25 ps of
-sign-off (median -2.7 ps). The check's split extraction item failed on one
-of the 122,133 nets (``_16598_``, 1.0922 against 1.0309 fF) while the totals
-agreed within 0.002%. Why that net differs was not analysed.
+The values were not fitted on runs signoff-07 and -08. On run signoff-07's
+layout the check read M2 to M6 within 1.2% of the extraction and M7 at
+2.1% under it on 1,264 um. On run signoff-08's layout it read M2 to M6
+within 2.4% (M6) and M7 at 6.7% under the extraction on 1,024 um, where the
+extraction gave 0.1720 fF/um, more than on any fitted run, so the check
+fails on M7. The neighbour share
+of that layout's M7 wire was not measured, and the values were not fitted
+again. The global-route estimate put all 500 worst setup endpoints within
+25 ps of sign-off (median -0.7 ps, -13.5 to +19.0 ps).
+
+An extraction drops the segment that would close a wire loop, such as a
+pin that the router reaches on two paths, and the split now leaves out what
+sign-off's extraction drops (RC correlation guide, section Capacitance by
+layer). On run signoff-07 this took net ``_16598_`` from 1.0922 fF to
+sign-off's 1.0309 fF. On run signoff-08, with 42 segments (0.80 fF) left
+out, the split extraction item still failed on two of the 120,825 nets,
+while the totals agreed within 0.001%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Split
+     - Sign-off
+   * - ``u_vfilter.g_lane[0].g_channel[3].u_filter_channel.coarse[31]``
+     - 0.7588 fF
+     - 0.6978 fF
+   * - ``tail_write_data[213]``
+     - 0.5870 fF
+     - 0.5359 fF
+
+Why these two nets differ was not analysed.
 
 The route and finish stages extract with the platform's rules and its via
 resistance (17.2 ohm for V1 to V3, 11.8 ohm for V4 and V5, 8.2 ohm for V6 and
@@ -888,6 +929,10 @@ repair mends setup and hold again on its own extraction, which matches
 sign-off's, so an endpoint beyond the percentile that misses there is
 repaired before sign-off. The check lists such endpoints by name.
 
+Run signoff-08 is the first run built with these margins. The check judges
+its endpoints with the tables kept from runs signoff-04 to -07, and the
+figures below are from its ``stage_drift.rpt``.
+
 .. list-table::
    :header-rows: 1
 
@@ -897,8 +942,8 @@ repaired before sign-off. The check lists such endpoints by name.
      - p99, signoff-05
      - p99, signoff-06
      - p99, signoff-07
-     - Worst, signoff-07
-     - Margin of signoff-07
+     - p99, signoff-08
+     - Worst, signoff-08
      - Margin
    * - place
      - setup
@@ -906,8 +951,8 @@ repaired before sign-off. The check lists such endpoints by name.
      - 86.1 ps
      - 76.2 ps
      - 109.7 ps
-     - 162.5 ps
-     - 87 ps
+     - 117.2 ps, fails
+     - 133.6 ps
      - 110 ps
    * - place
      - hold
@@ -915,8 +960,8 @@ repaired before sign-off. The check lists such endpoints by name.
      - 52.5 ps
      - 45.5 ps
      - 35.3 ps
-     - 42.4 ps
-     - 53 ps
+     - 33.9 ps
+     - 46.6 ps
      - 53 ps
    * - cts
      - setup
@@ -924,8 +969,8 @@ repaired before sign-off. The check lists such endpoints by name.
      - 22.3 ps
      - 18.1 ps
      - 52.7 ps
-     - 53.8 ps
-     - 23 ps
+     - 51.2 ps
+     - 52.6 ps
      - 53 ps
    * - cts
      - hold
@@ -933,8 +978,8 @@ repaired before sign-off. The check lists such endpoints by name.
      - 17.7 ps
      - 14.2 ps
      - 12.3 ps
-     - 18.0 ps
-     - 18 ps
+     - 16.0 ps
+     - 16.8 ps
      - 18 ps
    * - grt
      - setup
@@ -942,8 +987,8 @@ repaired before sign-off. The check lists such endpoints by name.
      - 2.4 ps
      - -1.4 ps
      - 39.9 ps
-     - 41.7 ps
-     - 5 ps
+     - 37.0 ps
+     - 39.0 ps
      - 40 ps
    * - grt
      - hold
@@ -951,27 +996,30 @@ repaired before sign-off. The check lists such endpoints by name.
      - 13.7 ps
      - 13.0 ps
      - 10.6 ps
-     - 14.6 ps
-     - 14 ps
+     - 9.5 ps
+     - 12.5 ps
      - 14 ps
 
-The figures come from ``runs/signoff-07/stage_drift.rpt``, which judges the
-endpoint tables kept from runs signoff-04 to -07. Runs signoff-04 to -06
-set the margins that run signoff-07 was built with. Run signoff-07 drifted
-beyond them on setup at every stage (127, 443 and 481 of its 500 endpoints
-at place, cts and grt) and within them on hold, and its setup drift sets
-the present setup margins. Its setup endpoints beyond the old margins are
-the write-back registers behind ``m_axi_wready`` (``m_axi_wdata``,
+Run signoff-07 was built with the margins of runs signoff-04 to -06 (87, 23
+and 5 ps of setup) and drifted beyond them on setup at every stage (127,
+443 and 481 of its 500 endpoints at place, cts and grt), and its setup
+drift set the present setup margins. Its endpoints beyond the old margins
+were the write-back registers behind ``m_axi_wready`` (``m_axi_wdata``,
 ``w_hold_data``, ``tag_room_reg``, ``write_idle_reg``), whose input budget
 counts from the port reference register. On the routed layout that
-register's clock arrives 62 ps after the write-back branch's, and these
-endpoints kept 50 to 80 ps of slack at global route and 12 to 37 ps at
-sign-off. Why the tree and global-route estimates move further from the
-extraction on them with that run's tree was not analysed.
+register's clock arrives 62 ps after the write-back branch's. Why the tree
+and global-route estimates move further from the extraction on them with
+that run's tree was not analysed.
 
-No run has yet been built with the present margins. A larger margin
-changes the slack that the drift is measured on, so the next full run must
-show that they cover its own drift.
+Run signoff-08 stayed within the present margins at every stage and side
+but placement setup. There 24 of its 500 endpoints drifted beyond 110 ps,
+all of them write-back registers: ``write_idle_reg`` by 133.6 ps (176.0 ps
+at placement, 42.4 ps at sign-off), and 11 ``m_axi_wstrb``, 11
+``w_hold_data`` and one ``m_axi_wdata`` register by 110 to 117 ps. A
+placement setup margin of 118 ps would cover all five runs. The margin is
+still 110 ps, so the stage-drift check fails on it. Repairing to that
+margin, the placement stage ended at -0.6 ps with ideal clocks, within its
+target of -47 ps.
 
 The margins have changed with the runs:
 
@@ -990,7 +1038,7 @@ The margins have changed with the runs:
      - 87, 23 and 5 ps
      - 53, 18 and 14 ps (24 ps at the SRAM inputs)
      - p99 endpoint drift of signoff-04 to -06
-   * - from commit 8f4882c
+   * - signoff-08, from commit 8f4882c
      - 110, 53 and 40 ps
      - 53, 18 and 14 ps (24 ps at the SRAM inputs)
      - p99 endpoint drift of signoff-04 to -07
@@ -1050,12 +1098,15 @@ edge inside a pin are routed again.
    * - eco-02
      - signoff-07's
      - one ``BUFx4`` at the middle of that net's 29 loads, 32 nets routed in 25 minutes on 8 threads with no marker and no DRT-1231, sign-off's electrical check passed
+   * - signoff-08
+     - its own
+     - no endpoint missed and no pin was over a limit (setup +13.9 ps, hold +5.5 ps), so no swap was made and ``7_eco.odb`` is the routed layout unchanged
 
 An incremental route needs about the memory of a full route, because the
 router's first iteration covers the whole die: 33 to 35 GB on 4 threads in
 probe eco-01 and a peak of 45.3 GB on 8 threads in run eco-02, against
-36.4 GB for the whole route of run signoff-07. No other job may run beside
-it.
+a peak of 36.3 GB for the whole detailed route of run signoff-08 (52.5
+minutes on 8 threads). No other job may run beside it.
 
 To reach the branch with new cells on a layout that needs no repair, set
 ``ECO_TEST_BUFFER`` to nets to buffer beside their driver and
@@ -1108,11 +1159,11 @@ arrival at all three corners (``-reference_pin``), which the abstract and
 the Liberty model do not contain, so integration restates the budgets at
 the top (Integration notes, Hand-off views).
 
-No run has built this set of views yet. Run signoff-07 built the earlier
-set (Liberty at SS and FF, one SDC of mode ``func``, no GDS in the views
-folder), and ``make views-check`` passed on it at both corners
-(``runs/signoff-07/views_check.txt``). The check now reads all three
-corners and both SDCs, and it fails on an SDC that sources a file.
+Run signoff-08 is the first run that built this set, and ``make
+views-check`` passed on it at SS, TT and FF with both SDCs. It found the
+abstract's outline at 406.08 x 101.52 um and every one of the 765 pins on
+its edge, and each of the 25 pins without an arc is tied, unloaded or held
+constant.
 
 Sign-off
 --------
@@ -1148,8 +1199,43 @@ Each has a test target (``test-scan-shift``, ``test-reset-xsim``,
 inputs. With ``SIGNOFF_RECORD=1``, the sign-off run writes its figures to
 ``runs/signoff.csv``.
 
-Run signoff-07 ran every check but ``views-check``, which ``make signoff``
-did not yet run, and gave SIGNOFF FAIL on the electrical check (16 pins of
-one net over 320 ps) with mutants open. Its clock-slew, stage-drift and
-rc-correlation checks failed (the last on its split extraction item alone),
-and the others passed. The record of run signoff-07 gives the figures.
+Run signoff-08, the release build, is ``SIGNOFF_RECORD=1 make signoff`` on
+a clean clone at commit 0223ba5. The clone was moved on to commit 70a6ee1
+during detailed routing. No stage reads a file that changed between the
+two, but the rc-correlation check ran with the split extraction of 70a6ee1
+(see Wire RC and extraction). Sign-off gave SIGNOFF OPEN: 26 checks
+passed, and the mutants check stayed open with 25 of 30 mutants caught
+(83.3%, where 85% is needed) and 18 of 20 control mutants. The floorplan,
+scan-shift, reset-xsim and views-check targets passed. The clock-slew,
+rc-correlation and stage-drift targets failed, as described in Clock plan,
+Wire RC and extraction and Stage margins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run signoff-08
+   * - Setup slack, SS
+     - +13.1 ps
+   * - Hold slack, FF
+     - +5.5 ps
+   * - Clock slew at register clock pins, TT
+     - 57.6 ps
+   * - Port skew
+     - 24.0 ps (``clk``, SS)
+   * - Slew at every pin
+     - 271 ps (SS)
+   * - Static IR drop
+     - 1.97%
+   * - Power at the workload
+     - 88.8 mW (TT)
+   * - Cells, routed (fill and taps aside)
+     - 120,146
+   * - Cell area
+     - 15,976 um2 (55.8% with the macros and taps)
+   * - Hold buffers, tree and global-route stages
+     - 8,472 and 501
+   * - Global-route overflow and detailed-route markers
+     - none
+   * - Detailed routing on 8 threads
+     - 52.5 minutes, 36.3 GB peak
