@@ -7,9 +7,10 @@ with a failing case, was checked against the plan and the kit, and changed
 the plan. A second reading of the plan added DR13 and DR14, and DR15 records
 the outline correction made after run signoff-06. The last column names the
 test or run that covers the case and its outcome on the present design. The
-bench runs named there are those of run signoff-07 (sign-off's bench check,
-16 of 16 items passed on the RTL of commit 30d146a), and the Murphi models
-were run with ``make model`` at commit 0223ba5.
+bench runs named there are those of run signoff-08, the release build
+(sign-off's bench check, 16 of 16 items passed at commit 0223ba5, whose RTL
+is that of the freeze, commit 30d146a), and the Murphi models were run with
+``make model`` at commit 0223ba5.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +65,7 @@ were run with ``make model`` at commit 0223ba5.
      - The reset synchronizer's output gates every AXI VALID and READY.
        Clock gates are open in reset. Resets last at least three edges.
      - bench run ``core_reset`` (``rst_n`` at a random phase, no handshake at
-       the pins afterwards): pass. Run signoff-07: sign-off's gate simulation
+       the pins afterwards): pass. Run signoff-08: sign-off's gate simulation
        of the final netlist (24 of 24 items) and the four-state reset
        simulation of the final netlist (every AXI valid and ready output,
        ``ahb_hreadyout``, ``ahb_hresp`` and ``irq`` known after reset):
@@ -103,7 +104,7 @@ were run with ``make model`` at commit 0223ba5.
        164,968, so ``LANES`` is 1 and the planned size is 105,000
        synthesized cells, the specification's cell limit.
      - runs: filter channel synthesis; first full synthesis (164,968 cells
-       at two lanes); signoff-07 (104,782 cells at one lane, sign-off's size
+       at two lanes); signoff-08 (104,782 cells at one lane, sign-off's size
        check 2 of 2 items passed)
    * - DR10
      - 880 SRAM inputs need 50 ps of hold at every corner, which costs 2,600
@@ -113,22 +114,22 @@ were run with ``make model`` at commit 0223ba5.
        hold buffers are counted.
      - run flow-05: each macro clocked behind a buffer of its own, 1,878
        hold buffers in a trial of the tree stage before the chains were
-       stitched against 4,072 with plain taps. Run signoff-07: each macro on
-       a tree net 62 to 76 ps ahead of the mean arrival of the registers that
-       feed it (slow corner, before that buffer's delay,
-       ``runs/signoff-07/macro_clocks.rpt``), 9,752 hold buffers at the tree
-       stage and 525 at global route, and hold met at every corner and mode
-       at sign-off (+5.8 ps at FF)
+       stitched against 4,072 with plain taps. Run signoff-08: each macro on
+       a tree net 75 to 85 ps ahead of the mean arrival of the registers that
+       feed it (slow corner, before that buffer's delay, the run's
+       ``macro_clocks.rpt``), 8,472 hold buffers at the tree stage and 501
+       at global route, and hold met at every corner and mode at sign-off
+       (+5.5 ps at FF)
    * - DR11
      - A 12 um column for ``hfilter`` would sit at about 170% local density.
      - medium
      - No column. ``hfilter`` is placed above the east part of the line
        buffer, and region widths follow from cell area.
-     - run signoff-07: 9,815 um2 of cells over 12,884 um2 of free area in
-       the line buffer band and 20% in the east
-       (``runs/signoff-07/regions.rpt``), sign-off's
-       placement check passed, global routing without overflow and detailed
-       routing without a marker (layout picture ``runs/signoff-07.png``)
+     - run signoff-08: 9,815 um2 of cells over 12,884 um2 of free area in
+       the line buffer band and 20% in the east (the run's ``regions.rpt``,
+       as in ``runs/signoff-07/regions.rpt``), sign-off's placement check
+       passed, global routing without overflow and detailed routing without
+       a marker
    * - DR12
      - A registered WREADY sends an accepted beat twice, and dropping VALID
        early breaks AXI.
@@ -166,6 +167,7 @@ were run with ``make model`` at commit 0223ba5.
        (401.76 x 97.2 um, 51.6% at the floorplan). The macro row, pin edges,
        regions and grid were checked on it at placement.
      - floorplan check, outline item (``make test-check-floorplan`` widens
-       the die and sees it fail); run signoff-07: die 406.08 x 101.52 um,
+       the die and sees it fail); run signoff-08: die 406.08 x 101.52 um,
        sign-off's die area goal, placement, grid and LVS pass, and the views
-       read-back finds the abstract's outline 406.08 x 101.52 um
+       read-back finds the abstract's outline 406.08 x 101.52 um at SS, TT
+       and FF
