@@ -493,20 +493,22 @@ synthesis:
    * - Total with constants carried across units, commit 393fd1d (run place-04)
      - 104,793
 
-In run signoff-07 placement, the clock trees and hold repair added 16% to
-the synthesized count.
+In run signoff-08, the release build, placement, the clock trees and hold
+repair added 15% to the synthesized count.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run signoff-07
+     - Run signoff-08
    * - Synthesized cells
      - 104,782
-   * - Placed cells
+   * - Cells after the place stage
      - 109,952
    * - Routed cells, without fill and taps
-     - 121,440, with 10,277 hold buffers from the tree and global-route stages
+     - 120,146, with 8,973 hold buffers from the tree and global-route stages
+   * - Routed cell area and utilization
+     - 15,976 um2, 55.8% with the macros and taps
 
 Outline
 ~~~~~~~
@@ -533,7 +535,8 @@ and the macro area. The nearest outline on these steps is:
 
 The outline was fixed at the RTL freeze with ``core_size`` in
 ``design/mipgen/block.tcl``. Run signoff-07 was the first built on it, and
-its floorplan read 14,433 um2 of cells and 51.6%.
+the floorplan of run signoff-08 read the same 14,433 um2 of cells and
+51.6%.
 
 The twelve macros stand in one row along the south edge, in mirrored pairs
 whose pin edges face one 8 um channel. The west column holds ``ahb_regs``,
