@@ -1159,11 +1159,12 @@ arrival at all three corners (``-reference_pin``), which the abstract and
 the Liberty model do not contain, so integration restates the budgets at
 the top (Integration notes, Hand-off views).
 
-Run signoff-08 is the first run that built this set, and ``make
+Run signoff-08 is the first sign-off run that built this set, and ``make
 views-check`` passed on it at SS, TT and FF with both SDCs. It found the
 abstract's outline at 406.08 x 101.52 um and every one of the 765 pins on
 its edge, and each of the 25 pins without an arc is tied, unloaded or held
-constant.
+constant. The same scripts had been tried on run signoff-07's final layout
+with the same outcome (``runs/signoff-07/views_check_0223ba5.txt``).
 
 Sign-off
 --------
