@@ -1,10 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. Each finding below came
-with a failing case, was checked against the plan and the kit, and changed
-the plan. A second reading of the plan added DR13 and DR14, and DR15 records
+The design review of the plan, held against the requirements before design
+work, found the faults below. Each finding came with a failing case, was
+checked against the plan and the kit, and changed the plan. A second reading of the plan added DR13 and DR14, and DR15 records
 the outline correction made after run signoff-06. The last column names the
 test or run that covers the case and its outcome on the present design. The
 bench runs named there are those of run signoff-08, the release build

@@ -412,7 +412,11 @@ Runs signoff-04 to -06 set the margins that run signoff-07 was built with
 buffers at the clock ports and the present gates and leaves, drifted beyond
 them on setup, on the write-back registers behind ``m_axi_wready``, whose
 input budget counts from the port reference register. Its drift sets the
-present setup margins.
+present setup margins. Run signoff-08, built with them, kept the tree and
+global-route drift within them (p99 51.2 and 37.0 ps) and exceeded the
+placement margin on the same endpoints (117.2 ps against 110 ps), because
+placement has ideal clocks and cannot see the latency that the tree later
+puts between the write-back branch and the port reference register.
 
 .. list-table::
    :header-rows: 1
@@ -624,8 +628,9 @@ than sign-off does. A layer adjustment of 0.10 or 0.40 in place of 0.25 gave
 474 and 462 endpoints within 25 ps, neither of them 95%, and the adjustment
 also steers the detailed router's guides, so it stays at 0.25. This OpenROAD
 build has no command for the gcell size (Physical design guide, Wire RC and
-extraction). On run signoff-07's layout the same check read 500 of 500
-within 25 ps (median -2.7 ps), so the error depends on the layout.
+extraction). On the layouts of runs signoff-07 and -08 the same check read
+500 of 500 within 25 ps (medians -2.7 and -0.7 ps), so the error depends on
+the layout.
 
 Clock slew inside the tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -642,6 +647,6 @@ did, and 192.8 ps at SS on the trunk's root buffer input, which the port
 drove over 182 um of wire. The entry buffer at each clock port and the
 ``ICGx4`` gates were added for that input and for the gates' wires (177 ps
 at ``x1`` and 50 ps at ``x4`` at SS on run signoff-06's placement estimate).
-On run signoff-07's layout the check still failed at leaf and macro buffer
-inputs, 122.0 ps at FF and 119.6 ps at SS (Physical design guide, Clock
-plan).
+On the layouts of runs signoff-07 and -08 the check still failed at leaf and
+macro buffer inputs, 122.3 ps at FF and 117.3 ps at SS in run signoff-08
+(Physical design guide, Clock plan).
