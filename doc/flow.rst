@@ -416,7 +416,8 @@ present setup margins. Run signoff-08, built with them, kept the tree and
 global-route drift within them (p99 51.2 and 37.0 ps) and exceeded the
 placement margin on the same endpoints (117.2 ps against 110 ps), because
 placement has ideal clocks and cannot see the latency that the tree later
-puts between the write-back branch and the port reference register.
+puts between the port reference register and the write-back branch (44.1 ps
+at SS, about half of the median drift of these endpoints).
 
 .. list-table::
    :header-rows: 1

@@ -164,9 +164,14 @@ The margins from runs signoff-04 to -07 covered the tree and global-route
 drift of this run, where run signoff-07 exceeded all three setup margins.
 At placement the judged endpoints are again the write-back registers
 behind ``m_axi_wready``. Placement has ideal clocks and cannot see the
-latency that the tree later puts between the write-back branch and the
-port reference register that their input budget counts from. The median
-drift of the 500 judged endpoints there is 95.9 ps.
+latency that the tree later puts between the port reference register that
+their input budget counts from and the write-back branch. In sign-off's
+timing at SS the budget counts from 472.2 ps
+(``u_encode.u_skid_buffer.skid_data[11]_reg``, late) and
+``u_write_back.m_axi_wstrb[23]_reg`` is clocked at 428.1 ps (early), 44.1 ps
+apart. That is about half of the median drift of 95.9 ps of the 500 judged
+endpoints. The rest lies in the data path from ``m_axi_wready`` (415 ps at
+sign-off), whose estimate at placement was not analysed.
 
 M7 carries 1,024 um of signal wire, 0.16% of the total. Its extracted
 capacitance per um rose from 0.1638 to 0.1720 fF/um between the two runs,

@@ -128,10 +128,11 @@ with its figure, cause and attempts. In short:
   coupling of neighbours to wires that sign-off's extraction drops; this
   was not shown.
 - Stage margins: at placement the setup drift of the write-back registers
-  behind `m_axi_wready` (p99 117.2 ps) exceeds the margin of 110 ps, because
-  placement has ideal clocks and the tree later clocks that branch earlier
-  than the port reference register. The tree and global-route margins
-  cover their drift.
+  behind `m_axi_wready` (p99 117.2 ps) exceeds the margin of 110 ps.
+  Placement has ideal clocks, and the tree later clocks that branch 44.1 ps
+  before the port reference register at SS, about half of the median
+  drift; the data path's share was not analysed. The tree and global-route
+  margins cover their drift.
 - Register clock slew at TT is 57.6 ps against 60 ps, 5.1 ps more than in
   run signoff-07 with the same tree; the rise was not traced.
 - Hold buffers: the tree stage inserted 8,472 and global routing 501 (9,752
