@@ -26,8 +26,9 @@ and the stage margin at placement fail. The open items are below, in
 
 Figures come from run signoff-08: `SIGNOFF_RECORD=1 make signoff` on a
 clean clone with an empty build folder at commit 0223ba5, moved on to
-70a6ee1 during detailed routing, when only documents, run records and the
-RC correlation check's split session changed, which no stage reads. The
+70a6ee1 during detailed routing. Between the two only documents, run
+records, a Liberty reading script and the RC correlation check's split
+session changed, which no stage reads. The
 RTL is that of the freeze (commit 30d146a). The commits after 70a6ee1
 change documents, run records and `signoff/pending` only.
 
