@@ -185,12 +185,25 @@ not shown.
 Release run
 -----------
 
-@RELEASE@
+After the sign-off step, ``signoff run signoff/mipgen.toml --release`` ran on
+the same build with an output folder of its own (23:59 to 00:43, beside the
+project's own checks). It gave SIGNOFF FAIL: 27 checks passed, including
+the comparison of the figures with ``runs/signoff.csv``, and the mutants
+failed, since at a release an open item fails. The excerpt is in
+``runs/signoff-08/release_verdicts.txt``.
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 377 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL mipgen (not signed off): 27 passed; failed: mutants
 
 What failed or went unchecked
 -----------------------------
 
-- Mutants stayed open at 25 of 30 against a bar of 26.
+- Mutants stayed open at 25 of 30 against a bar of 26, so sign-off gave
+  SIGNOFF OPEN and the release run SIGNOFF FAIL.
 - The clock tree slew check, the RC correlation check (M7 and the split
   item) and the stage margin at placement failed.
 - The rise of the register clock slew to 57.6 ps was not traced.

@@ -14,7 +14,8 @@ ASAP7 at 1.06 GHz as one flat block with twelve SRAM macros.
 This is **release 1.0** of the block and of its flow. The block is **not
 signed off**: run signoff-08, the release build, gave SIGNOFF OPEN with 26
 checks passed and one open, the mutants (25 of 30 caught against a bar of
-26), and the release run gave @RELEASE_VERDICT@. Timing, hold, clock slew at the
+26), and the release run on the same build (`signoff run --release`) gave
+SIGNOFF FAIL, since at a release an open item fails. Timing, hold, clock slew at the
 register clock pins, port skew, slew and load, IR drop, DRC, LVS, routing,
 coverage and gate-level simulation pass. Of the project's own checks, the
 floorplan, scan shift, four-state reset and views read-back pass, and the
@@ -35,7 +36,7 @@ change documents, run records and `signoff/pending` only.
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, none fails, mutants open | signoff-08 |
-| Release verdict | release bars met | @RELEASE_ROW@ | signoff-08 |
+| Release verdict (`--release`) | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; mutants fail, as an open item does at a release | signoff-08 |
 | Core clock at SS 0.63 V 100 C, 5% OCV, 28 ps | 943 ps | worst setup slack +13.1 ps | signoff-08 |
 | Hold, every corner and mode | 0 ps or better | +5.5 ps (FF) | signoff-08 |
 | Clock slew at register clock pins, TT | 60 ps | 57.6 ps | signoff-08 |
