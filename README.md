@@ -119,8 +119,9 @@ with its figure, cause and attempts. In short:
   `rst_n` release and carries R11G11B10F NaN payloads; neither caught a
   survivor. Sign-off's own proofs stop at their CPU limit on this block.
 - Clock tree slew at every pin: leaf and macro buffer inputs reach 122.3 ps
-  at FF and 117.3 ps at SS against 60 ps, where the tree builder's lowest
-  H-tree nets join up to 28 leaf buffers over about 130 um. Register clock
+  at FF and 117.3 ps at SS against 60 ps. The slowest net is one of the
+  tree builder's lowest H-tree nets, whose `BUFx24` drives 12 leaf buffers
+  65 to 87 um away over 118 um of wire. Register clock
   pins reach 64.1 ps at SS (sign-off's limit is at TT, 57.6 ps). Six
   attempts are listed in `signoff/pending`.
 - RC correlation: M7's fitted capacitance is 6.7% under the extraction on
