@@ -199,6 +199,17 @@ failed, since at a release an open item fails. The excerpt is in
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF FAIL mipgen (not signed off): 27 passed; failed: mutants
 
+Sign-off on the final commit
+----------------------------
+
+The pending rows were then rewritten with this run's figures, and sign-off
+reads them. ``signoff run signoff/mipgen.toml`` ran again on the same build
+from commit aeca62d, whose flow files equal 0223ba5's, with an output folder
+of its own (00:43 to 01:23). It gave SIGNOFF OPEN: 27 checks passed,
+including the comparison with ``runs/signoff.csv``, and the mutants stayed
+open with the same 25 of 30. The excerpt is in
+``runs/signoff-08/signoff_verdicts_aeca62d.txt``.
+
 What failed or went unchecked
 -----------------------------
 

@@ -31,7 +31,10 @@ clean clone with an empty build folder at commit 0223ba5, moved on to
 records, a Liberty reading script and the RC correlation check's split
 session changed, which no stage reads. The
 RTL is that of the freeze (commit 30d146a). The commits after 70a6ee1
-change documents, run records and `signoff/pending` only.
+change documents, run records and `signoff/pending` only. Sign-off ran
+again on the same build at commit aeca62d with the final pending rows:
+SIGNOFF OPEN, 27 checks passed, mutants open
+(`runs/signoff-08/signoff_verdicts_aeca62d.txt`).
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
