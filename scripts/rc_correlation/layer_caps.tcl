@@ -148,10 +148,8 @@ foreach net [$block getNets] {
       dict incr dropped_counts $key
       continue
     }
-    if {![$shape isVia]} {
-      if {$segments_file ne ""} {
-        puts $segments_file "$extracted\t[[$shape getTechLayer] getName]\t[$shape xMin]\t[$shape yMin]\t[$shape xMax]\t[$shape yMax]\t[format %.6g $cap]\t[format %.6g $res]"
-      }
+    if {![$shape isVia] && $segments_file ne ""} {
+      puts $segments_file "$extracted\t[[$shape getTechLayer] getName]\t[$shape xMin]\t[$shape yMin]\t[$shape xMax]\t[$shape yMax]\t[format %.6g $cap]\t[format %.6g $res]"
     }
     dict incr counts $key
     add caps $key $cap
