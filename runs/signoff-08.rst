@@ -218,6 +218,11 @@ What failed or went unchecked
 - The clock tree slew check, the RC correlation check (M7 and the split
   item) and the stage margin at placement failed.
 - The rise of the register clock slew to 57.6 ps was not traced.
+- ``make test-rc-correlation`` on this run's tables passed 9 of 11 cases.
+  The two cases that expect a pass from exact layer values (``layers_exact``
+  and ``m3_plus_4``) fail, because they are built on this run's tables,
+  which carry the two nets of the split item. On run signoff-07's tables,
+  with the split fix, the test passed 11 of 11.
 - The routed repair had nothing to mend, so this run did not exercise its
   buffering and incremental routing. Run eco-02 did, on run signoff-07's
   build.
