@@ -69,8 +69,9 @@ proc clock_gate {net} {
 # Collect the scan flops by clock domain, each with its clock gate
 # A synchronizer's first stage travels with its second stage, so that it feeds
 # only that stage in the chain too and no chain ends on it.
-set units(clk) {}
-set units(hclk) {}
+foreach clock $scan_clocks {
+  set units($clock) {}
+}
 set first_stages {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL"} {
@@ -83,8 +84,8 @@ foreach inst [$block getInsts] {
   }
   set clock_net [[$inst findITerm CLK] getNet]
   set root [clock_root $clock_net]
-  if {$root ni {clk hclk}} {
-    error "scan: $name is clocked from '$root', not from clk or hclk"
+  if {$root ni $scan_clocks} {
+    error "scan: $name is clocked from '$root', not from [join $scan_clocks { or }]"
   }
   lassign [$inst getLocation] x y
   lappend units($root) [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $inst [clock_gate $clock_net]]
@@ -94,7 +95,7 @@ dict for {prefix first} $first_stages {
   if {$second eq "NULL"} {
     error "scan: [$first getName] has no second stage"
   }
-  foreach side {clk hclk} {
+  foreach side $scan_clocks {
     set index [lsearch -exact -index 2 $units($side) $second]
     if {$index >= 0} {
       lset units($side) $index 2 [list $first $second]
@@ -160,8 +161,18 @@ proc chain_order {units column_width} {
 }
 
 # Rank the core clock's gates by the mean x of their flops
+set core_clock [lindex $scan_clocks 0]
+set core_chains [expr {$scan_chain_count - [llength $scan_clocks] + 1}]
+if {$core_chains < 1} {
+  error "scan: $scan_chain_count chains do not cover the [llength $scan_clocks] clocks $scan_clocks"
+}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  if {[$block findBTerm "scan_in\[$chain\]"] eq "NULL" || [$block findBTerm "scan_out\[$chain\]"] eq "NULL"} {
+    error "scan: the block has no scan_in\[$chain\] or scan_out\[$chain\] for chain $chain of $scan_chain_count"
+  }
+}
 set gate_flops {}
-foreach unit $units(clk) {
+foreach unit $units($core_clock) {
   dict lappend gate_flops [lindex $unit 3] $unit
 }
 set ranked {}
@@ -174,7 +185,7 @@ dict for {gate members} $gate_flops {
 }
 set ranked [lsort -real -index 1 $ranked]
 
-# Split the core clock's flops into seven chains of equal count, gates in rank order and each gate west to east
+# Split the core clock's flops into chains of equal count, gates in rank order and each gate west to east
 set clk_units {}
 foreach entry $ranked {
   lassign $entry gate mean_x
@@ -183,12 +194,16 @@ foreach entry $ranked {
 }
 set chains {}
 set count [llength $clk_units]
-for {set chain 0} {$chain < 7} {incr chain} {
-  set first [expr {$chain * $count / 7}]
-  set last [expr {($chain + 1) * $count / 7 - 1}]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {$chain * $count / $core_chains}]
+  set last [expr {($chain + 1) * $count / $core_chains - 1}]
   lappend chains [chain_order [lrange $clk_units $first $last] $scan_column_width]
 }
-lappend chains [chain_order $units(hclk) $scan_column_width]
+
+# Give each other clock one chain of its own
+foreach clock [lrange $scan_clocks 1 end] {
+  lappend chains [chain_order $units($clock) $scan_column_width]
+}
 
 # Find or make the net on a flop's output
 proc output_net {inst} {
@@ -204,7 +219,7 @@ proc output_net {inst} {
 set stream [open $report_dir/scan_chains.rpt w]
 set unused_ties {}
 set mixed_links 0
-for {set chain 0} {$chain < 8} {incr chain} {
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set out_term [$block findBTerm "scan_out\[$chain\]"]
   set net $in_net

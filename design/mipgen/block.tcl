@@ -19,6 +19,12 @@ set scan_enable_port scan_en
 set test_ports {scan_en scan_mode}
 set scan_in_pattern scan_in*
 
+# Scan chains
+# The first clock's flops share every chain but one for each later clock,
+# which holds that clock's flops alone, so no chain mixes clocks.
+set scan_clocks {clk hclk}
+set scan_chain_count 8
+
 # Floorplan
 # The outline is fixed at the RTL freeze (Physical design guide, Floorplan).
 set core_utilization 0.52
