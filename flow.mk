@@ -57,7 +57,7 @@ route: $(FLOW_BUILD)/7_route.odb
 eco: $(FLOW_BUILD)/7_eco.odb
 final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.png
 gds: $(FLOW_BUILD)/final.gds
-views: $(addprefix $(FLOW_BUILD)/views/$(BLOCK)_,slow.lib typical.lib fast.lib func.sdc shift.sdc) $(FLOW_BUILD)/views/$(BLOCK).gds
+views: $(addprefix $(FLOW_BUILD)/views/$(BLOCK)_,slow.lib typical.lib fast.lib func.sdc shift.sdc) $(addprefix $(FLOW_BUILD)/views/$(BLOCK).,lef v spef gds)
 
 $(FLOW_BUILD)/1_synth.v: $(call stamp,flow/synth.tcl flow/settings.tcl $(BLOCK_DIR)/block.tcl $(TECH_BUILD)/setup.tcl $(RTL_FILES))
 	mkdir -p $(FLOW_LOGS)
@@ -106,9 +106,35 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(TECH_BUILD)/klayout.lyt
 	  -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(TECH_BUILD)/klayout.lyt) -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_LOGS)/9_gds.log
 
-# Hand-off views, a session for each corner
-$(FLOW_BUILD)/views/$(BLOCK)_%.lib: $(call stamp,flow/views.tcl $(OPEN_SCRIPTS) $(SDC_FILES)) $(FLOW_BUILD)/final.odb
+# Hand-off timing models, a session for each corner
+# write_timing_model gives neither supply pins nor port limits, so views_liberty.py
+# adds them from the port table of views_ports.tcl and writes the model that
+# integration reads.
+VIEWS_WORK := $(FLOW_BUILD)/views_work
+VIEWS_LIMITS_FILE := signoff/$(BLOCK).limits.toml
+
+$(FLOW_BUILD)/views/$(BLOCK)_%.lib: $(call stamp,flow/views.tcl flow/views_ports.tcl flow/views_liberty.py $(VIEWS_LIMITS_FILE) $(OPEN_SCRIPTS) $(SDC_FILES)) $(FLOW_BUILD)/final.odb
+	mkdir -p $(dir $@)
+	rm -f $(VIEWS_WORK)/$(BLOCK)_$*.lib $(VIEWS_WORK)/$(BLOCK)_$*_ports.txt
 	set -o pipefail; VIEW_CORNER=$* openroad -no_init -exit flow/views.tcl 2>&1 | tee $(FLOW_LOGS)/views_$*.log
+	set -o pipefail; VIEW_CORNER=$* openroad -no_init -exit flow/views_ports.tcl 2>&1 | tee $(FLOW_LOGS)/views_ports_$*.log
+	set -o pipefail; $(PYTHON) flow/views_liberty.py --model $(VIEWS_WORK)/$(BLOCK)_$*.lib --ports $(VIEWS_WORK)/$(BLOCK)_$*_ports.txt \
+	  --limits $(VIEWS_LIMITS_FILE) --out $@ 2>&1 | tee -a $(FLOW_LOGS)/views_$*.log
+
+# Hand-off abstract
+$(FLOW_BUILD)/views/$(BLOCK).lef: $(call stamp,flow/views_lef.tcl flow/settings.tcl $(BLOCK_DIR)/block.tcl) $(FLOW_BUILD)/final.odb
+	set -o pipefail; openroad -no_init -exit flow/views_lef.tcl 2>&1 | tee $(FLOW_LOGS)/views_lef.log
+
+# Hand-off netlist and parasitics, as the final stage wrote them with its database
+# Sign-off extracts the layout once, with one rule file, and times SS, TT and
+# FF on that extraction, so one SPEF serves every corner.
+$(FLOW_BUILD)/views/$(BLOCK).v: $(FLOW_BUILD)/final.odb
+	mkdir -p $(dir $@)
+	cp $(FLOW_BUILD)/final.v $@
+
+$(FLOW_BUILD)/views/$(BLOCK).spef: $(FLOW_BUILD)/final.odb
+	mkdir -p $(dir $@)
+	cp $(FLOW_BUILD)/final.spef $@
 
 # Hand-off layout, the final GDS with the cells' layouts merged
 $(FLOW_BUILD)/views/$(BLOCK).gds: $(FLOW_BUILD)/final.gds

@@ -1,4 +1,4 @@
-# Hand-off views
+# Hand-off timing model
 # One session for each corner, because with several corners loaded the fast
 # view takes the slow corner's clock-to-output delays.
 source flow/settings.tcl
@@ -6,8 +6,8 @@ source $setup_script
 source $suppress_script
 source flow/checks.tcl
 set corner $::env(VIEW_CORNER)
-set view_dir $build_dir/views
-file mkdir $view_dir
+set work_dir $build_dir/views_work
+file mkdir $work_dir
 
 # Read the corner's timing views and the final layout
 foreach lib [concat $libs($corner) $macro_libs($corner)] {
@@ -21,15 +21,5 @@ read_spef $build_dir/final.spef
 # Leave the port drivers out, so that the model does not count them into every arc
 set_drive 0 [all_inputs]
 
-write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
-puts "views: wrote $view_dir/${design}_$corner.lib"
-
-# Abstract, netlist and parasitics once
-# Sign-off extracts the layout once, with one rule file, and times SS, TT and
-# FF on that extraction, so one SPEF serves every corner.
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
-  file copy -force $build_dir/final.v $view_dir/$design.v
-  file copy -force $build_dir/final.spef $view_dir/$design.spef
-  puts "views: wrote $view_dir/$design.lef, $design.v and $design.spef"
-}
+write_timing_model -library_name ${design}_$corner $work_dir/${design}_$corner.lib
+puts "views: wrote $work_dir/${design}_$corner.lib"
