@@ -65,6 +65,31 @@ def drop_arcs(text, name):
     return text[:start] + block + text[end:], count
 
 
+def signal_supplies(text):
+    count = 0
+    while True:
+        match = re.search(r'pg_pin\("(\w+)"\) \{', text)
+        if not match:
+            break
+        end = group_end(text, match.start())
+        text = text[:match.start()] + 'pin("%s") {\n      direction : input;\n      capacitance : 0.0000;\n    }' % match.group(1) + text[end:]
+        count += 1
+    if not count:
+        sys.exit("damage: no pg_pin groups")
+    return text, count
+
+
+def drop_limit(text, name):
+    start = text.find('pin("%s")' % name)
+    if start < 0:
+        sys.exit("damage: no pin(%s)" % name)
+    end = group_end(text, start)
+    block, count = re.subn(r"\n\s*max_(transition|capacitance) : [^;]*;", "", text[start:end])
+    if not count:
+        sys.exit("damage: pin %s has no limit" % name)
+    return text[:start] + block + text[end:]
+
+
 def drop_port(text, name):
     text, count = re.subn(r"\n\s*(input|output) %s;" % re.escape(name), "", text, count=1)
     if not count:
@@ -74,7 +99,7 @@ def drop_port(text, name):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("kind", choices=["move-pin", "grow", "drop-arcs", "drop-port", "bad-line"])
+    parser.add_argument("kind", choices=["move-pin", "grow", "drop-arcs", "signal-supplies", "drop-limit", "drop-port", "bad-line"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--pin")
@@ -95,6 +120,12 @@ def main():
     elif args.kind == "drop-arcs":
         text, count = drop_arcs(text, args.pin)
         print("damage: removed %d timing groups of %s" % (count, args.pin))
+    elif args.kind == "signal-supplies":
+        text, count = signal_supplies(text)
+        print("damage: turned %d pg_pin groups into signal inputs, as write_timing_model lists the supplies" % count)
+    elif args.kind == "drop-limit":
+        text = drop_limit(text, args.pin)
+        print("damage: removed the limit of pin %s" % args.pin)
     elif args.kind == "drop-port":
         text = drop_port(text, args.pin)
         print("damage: removed the declaration of port %s" % args.pin)

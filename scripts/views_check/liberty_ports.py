@@ -120,7 +120,13 @@ def read_corner(path, load):
                       "capacitance": 0.0, "fastest": None, "slowest": None} for name, _ in GROUPS}
     trees = {}
     supplies = []
+    pg_pins = ["%s %s" % (child.name, child.attributes.get("pg_type", "without pg_type"))
+               for child in cells[0].children if child.kind == "pg_pin"]
+    limits = {"max_transition": [], "max_capacitance": []}
     for pin in pins_of(cells[0]):
+        for key in limits:
+            if key in pin.attributes:
+                limits[key].append(float(pin.attributes[key]))
         direction = pin.attributes.get("direction")
         arcs = [child for child in pin.children if child.kind == "timing"]
         if pin.name in SUPPLIES:
@@ -170,7 +176,7 @@ def read_corner(path, load):
     for clock in CLOCKS:
         if clock not in trees:
             fail("%s: clock %s has no clock tree arcs" % (path, clock))
-    return figures, trees, supplies
+    return figures, trees, supplies, pg_pins, limits
 
 
 def cell(value):
@@ -204,7 +210,7 @@ def main():
         if not os.path.exists(path):
             fail("%s is missing" % path)
         print("liberty-ports: reading %s" % path)
-        figures, trees, supplies = read_corner(path, args.load)
+        figures, trees, supplies, pg_pins, limits = read_corner(path, args.load)
         results[corner] = figures
         for clock in CLOCKS:
             early = trees[clock].get("min_clock_tree_path")
@@ -214,6 +220,13 @@ def main():
             print("liberty-ports: %s clock tree of %s %.1f to %.1f ps early, %.1f to %.1f ps late" % (corner, clock, *early, *late))
         if supplies:
             print("liberty-ports: %s lists %s as signal pins" % (corner, " and ".join(supplies)))
+        print("liberty-ports: %s supplies: %s" % (corner, ", ".join(pg_pins) or "no pg_pin"))
+        for key, unit in (("max_transition", "ps"), ("max_capacitance", "fF")):
+            values = limits[key]
+            if values:
+                print("liberty-ports: %s %s %.2f to %.2f %s on %d pins" % (corner, key, min(values), max(values), unit, len(values)))
+            else:
+                print("liberty-ports: %s has no %s" % (corner, key))
 
         # Print one corner's table with its worst pins
         print("liberty-ports: %s corner, clock to output at %.1f fF, figures in ps" % (corner, args.load))

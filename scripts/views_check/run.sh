@@ -14,7 +14,7 @@ for corner in slow typical fast; do
   echo "views-check: $corner corner, log in $log"
   VIEWS_CORNER=$corner timeout 900 openroad -no_init -exit -threads 1 scripts/views_check/views_check.tcl > "$log" 2>&1
   status=$?
-  grep -E '^views-check: (read |budget |miss: |note: )' "$log"
+  grep -E '^views-check: (read |supplies |limits|budget |miss: |note: )' "$log"
   sed -n "/^views-check: $corner summary/,\$p" "$log" | grep -E '^views-check: '
   verdict=$(tail -n 1 "$log")
   if [ "$status" -eq 0 ] && [ "$verdict" = "PASS views-check $corner" ]; then

@@ -94,6 +94,24 @@ rm "$work/output_arcs/mipgen_$corner.lib"
 python3 scripts/views_check/damage.py drop-arcs "$views/mipgen_$corner.lib" "$work/output_arcs/mipgen_$corner.lib" --pin irq
 run_case output_arcs "miss: irq has no timing arc in the Liberty model"
 
+# Supplies listed as signal pins, as write_timing_model gives them
+copy signal_supplies
+rm "$work/signal_supplies/mipgen_$corner.lib"
+python3 scripts/views_check/damage.py signal-supplies "$views/mipgen_$corner.lib" "$work/signal_supplies/mipgen_$corner.lib"
+run_case signal_supplies "miss: VDD is a supply pin of the abstract but has no pg_pin in the Liberty model"
+
+# Input slew limit removed from the Liberty
+copy input_limit
+rm "$work/input_limit/mipgen_$corner.lib"
+python3 scripts/views_check/damage.py drop-limit "$views/mipgen_$corner.lib" "$work/input_limit/mipgen_$corner.lib" --pin m_axi_wready
+run_case input_limit "miss: the Liberty model has no max_transition on m_axi_wready"
+
+# Output load limit removed from the Liberty
+copy output_limit
+rm "$work/output_limit/mipgen_$corner.lib"
+python3 scripts/views_check/damage.py drop-limit "$views/mipgen_$corner.lib" "$work/output_limit/mipgen_$corner.lib" --pin irq
+run_case output_limit "miss: the Liberty model has no max_capacitance on irq"
+
 # Port missing from the netlist view
 copy netlist_port
 rm "$work/netlist_port/mipgen.v"

@@ -192,9 +192,11 @@ if {[llength $lib_cell] != 1} {
 # Collect the signal pins of the abstract, and compare them with the Liberty pins
 set lef_pins {}
 set power_pins {}
+set supply_types {}
 foreach mterm [$master getMTerms] {
   if {[$mterm getSigType] in {POWER GROUND}} {
     lappend power_pins [$mterm getName]
+    dict set supply_types [$mterm getName] [$mterm getSigType]
   } else {
     dict set lef_pins [$mterm getName] [string tolower [$mterm getIoType]]
   }
@@ -213,12 +215,106 @@ dict for {name direction} $lef_pins {
 }
 dict for {name direction} $lib_pins {
   if {$name in $power_pins} {
-    note "$name is a signal $direction of the Liberty but a supply pin of the abstract, and the Liberty has no pg_pin"
+    miss "$name is a supply pin of the abstract but a signal $direction of the Liberty model"
   } elseif {![dict exists $lef_pins $name]} {
     miss "$name is in the Liberty but not in the abstract"
   }
 }
 puts "views-check: [dict size $lef_pins] signal pins in the abstract, [llength $power_pins] supply pins"
+
+# Read the model's supply pins and port limits from its text
+# OpenSTA gives neither as a property, so they are read from the file, one
+# statement a line as the writer and flow/views_liberty.py put them.
+set stream [open $block_lib]
+set lib_lines [split [read $stream] \n]
+close $stream
+set groups {}
+set voltage_maps {}
+set pg_pins {}
+set pin_limits {}
+foreach line $lib_lines {
+  set text [string trim $line]
+  if {[regexp {^(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{$} $text -> kind name]} {
+    lappend groups [list $kind $name]
+    continue
+  }
+  if {$text eq "\}"} {
+    set groups [lrange $groups 0 end-1]
+    continue
+  }
+  lassign [lindex $groups end] kind name
+  if {[llength $groups] == 1 && [regexp {^voltage_map\s*\(\s*(\w+)\s*,\s*([0-9.]+)\s*\)\s*;$} $text -> supply volts]} {
+    dict set voltage_maps $supply $volts
+  } elseif {$kind eq "pg_pin" && [regexp {^(pg_type|voltage_name)\s*:\s*"?(\w+)"?\s*;$} $text -> key value]} {
+    dict set pg_pins $name $key $value
+  } elseif {$kind eq "pin" && [regexp {^(max_transition|max_capacitance|capacitance)\s*:\s*(\S+)\s*;$} $text -> key value]} {
+    if {![string is double -strict $value] || $value < 0 || ($value == 0 && $key ne "capacitance")} {
+      miss "$name has $key '$value' in the Liberty model"
+    } else {
+      dict set pin_limits $name $key $value
+    }
+  }
+}
+unset lib_lines
+
+# Every supply pin of the abstract must be a pg_pin of its own type
+foreach supply $power_pins {
+  set wanted [expr {[dict get $supply_types $supply] eq "POWER" ? "primary_power" : "primary_ground"}]
+  set port [$lib_cell find_liberty_port $supply]
+  if {![dict exists $pg_pins $supply]} {
+    miss "$supply is a supply pin of the abstract but has no pg_pin in the Liberty model"
+  } elseif {![dict exists $pg_pins $supply pg_type] || [dict get $pg_pins $supply pg_type] ne $wanted} {
+    miss "$supply is a pg_pin of the Liberty model without pg_type $wanted"
+  } elseif {![dict exists $pg_pins $supply voltage_name] || ![dict exists $voltage_maps [dict get $pg_pins $supply voltage_name]]} {
+    miss "$supply is a pg_pin of the Liberty model whose voltage_name has no voltage_map"
+  } elseif {$port eq "NULL" || ![$port is_pwr_gnd]} {
+    miss "$supply is a pg_pin in the Liberty text, but OpenSTA did not read it as a supply"
+  }
+}
+foreach supply [dict keys $pg_pins] {
+  if {$supply ni $power_pins} {
+    miss "$supply is a pg_pin of the Liberty model but not a supply pin of the abstract"
+  }
+}
+set supply_text [lmap supply $power_pins {
+  expr {[dict exists $pg_pins $supply pg_type] ? "$supply [dict get $pg_pins $supply pg_type]" : "$supply none"}
+}]
+puts "views-check: supplies of the Liberty model: [join $supply_text {, }]"
+
+# Every input must carry a slew limit, and every output its own capacitance and the limits file's load
+set no_limit {}
+set transitions {}
+set capacitances {}
+dict for {name direction} $lef_pins {
+  set key [expr {$direction eq "input" ? "max_transition" : "max_capacitance"}]
+  if {![dict exists $pin_limits $name $key]} {
+    dict lappend no_limit $key $name
+    continue
+  }
+  set value [dict get $pin_limits $name $key]
+  if {$direction eq "input"} {
+    lappend transitions $value
+  } else {
+    set own [expr {[dict exists $pin_limits $name capacitance] ? [dict get $pin_limits $name capacitance] : 0.0}]
+    if {abs($value - $own - $port_load) > 1e-3} {
+      miss [format "%s has max_capacitance %s fF in the Liberty model, not its own %.4f fF and the limits file's %s fF" $name $value $own $port_load]
+    } else {
+      lappend capacitances $value
+    }
+  }
+}
+dict for {key names} $no_limit {
+  set count [expr {[llength $names] > 5 ? "[llength $names] pins, first " : ""}]
+  miss "the Liberty model has no $key on $count[join [lrange [lsort $names] 0 4] { }]"
+}
+if {[llength $transitions]} {
+  puts [format "views-check: limits: max_transition %.2f to %.2f ps on %d inputs" \
+    [tcl::mathfunc::min {*}$transitions] [tcl::mathfunc::max {*}$transitions] [llength $transitions]]
+}
+if {[llength $capacitances]} {
+  puts [format "views-check: limits: max_capacitance %.2f to %.2f fF on %d outputs, each its own capacitance and %s fF" \
+    [tcl::mathfunc::min {*}$capacitances] [tcl::mathfunc::max {*}$capacitances] [llength $capacitances] $port_load]
+}
 
 # Write the top, with every signal pin of the block on a top port of its own name
 set buses {}
@@ -558,6 +654,18 @@ foreach line [split $unconstrained_text \n] {
 }
 if {[llength $unconstrained_names] != $unconstrained_count} {
   miss "check_setup counts $unconstrained_count unconstrained endpoints but names [llength $unconstrained_names]"
+}
+
+# Hold the top to the model's port limits
+# The top drives each input straight from its port driver and loads each
+# output with the limits file's load, so a violation here is a limit that
+# OpenSTA read from the model and the block's own budgets break.
+set slew_violations [sta::max_slew_violation_count]
+set capacitance_violations [sta::max_capacitance_violation_count]
+puts "views-check: limits at the top: $slew_violations slew and $capacitance_violations capacitance violations"
+if {$slew_violations || $capacitance_violations} {
+  miss "the top breaks the model's port limits at $slew_violations pins for slew and $capacitance_violations for capacitance"
+  report_check_types -max_slew -max_capacitance -violators
 }
 
 proc slack_text {value} {
