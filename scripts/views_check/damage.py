@@ -79,12 +79,15 @@ def signal_supplies(text):
     return text, count
 
 
-def drop_limit(text, name):
+def pin_limit(text, name, value=None):
     start = text.find('pin("%s")' % name)
     if start < 0:
         sys.exit("damage: no pin(%s)" % name)
     end = group_end(text, start)
-    block, count = re.subn(r"\n\s*max_(transition|capacitance) : [^;]*;", "", text[start:end])
+    if value is None:
+        block, count = re.subn(r"\n\s*max_(transition|capacitance) : [^;]*;", "", text[start:end])
+    else:
+        block, count = re.subn(r"(max_(transition|capacitance)) : [^;]*;", r"\1 : %g;" % value, text[start:end])
     if not count:
         sys.exit("damage: pin %s has no limit" % name)
     return text[:start] + block + text[end:]
@@ -99,12 +102,13 @@ def drop_port(text, name):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("kind", choices=["move-pin", "grow", "drop-arcs", "signal-supplies", "drop-limit", "drop-port", "bad-line"])
+    parser.add_argument("kind", choices=["move-pin", "grow", "drop-arcs", "signal-supplies", "drop-limit", "set-limit", "drop-port", "bad-line"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--pin")
     parser.add_argument("--edge", choices=["south", "east"])
     parser.add_argument("--step", type=float, default=0.27)
+    parser.add_argument("--value", type=float, help="the limit that set-limit writes")
     args = parser.parse_args()
 
     with open(args.source) as stream:
@@ -124,8 +128,11 @@ def main():
         text, count = signal_supplies(text)
         print("damage: turned %d pg_pin groups into signal inputs, as write_timing_model lists the supplies" % count)
     elif args.kind == "drop-limit":
-        text = drop_limit(text, args.pin)
+        text = pin_limit(text, args.pin)
         print("damage: removed the limit of pin %s" % args.pin)
+    elif args.kind == "set-limit":
+        text = pin_limit(text, args.pin, args.value)
+        print("damage: set the limit of pin %s to %g" % (args.pin, args.value))
     elif args.kind == "drop-port":
         text = drop_port(text, args.pin)
         print("damage: removed the declaration of port %s" % args.pin)

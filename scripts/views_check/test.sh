@@ -112,6 +112,12 @@ rm "$work/output_limit/mipgen_$corner.lib"
 python3 scripts/views_check/damage.py drop-limit "$views/mipgen_$corner.lib" "$work/output_limit/mipgen_$corner.lib" --pin irq
 run_case output_limit "miss: the Liberty model has no max_capacitance on irq"
 
+# Input slew limit below the slew of the top's port driver
+copy tight_limit
+rm "$work/tight_limit/mipgen_$corner.lib"
+python3 scripts/views_check/damage.py set-limit "$views/mipgen_$corner.lib" "$work/tight_limit/mipgen_$corner.lib" --pin m_axi_wready --value 1
+run_case tight_limit "miss: the top breaks the model's port limits: 1 slew and 0 capacitance violations"
+
 # Port missing from the netlist view
 copy netlist_port
 rm "$work/netlist_port/mipgen.v"

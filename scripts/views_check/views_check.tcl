@@ -664,7 +664,7 @@ set slew_violations [sta::max_slew_violation_count]
 set capacitance_violations [sta::max_capacitance_violation_count]
 puts "views-check: limits at the top: $slew_violations slew and $capacitance_violations capacitance violations"
 if {$slew_violations || $capacitance_violations} {
-  miss "the top breaks the model's port limits at $slew_violations pins for slew and $capacitance_violations for capacitance"
+  miss "the top breaks the model's port limits: $slew_violations slew and $capacitance_violations capacitance violations"
   report_check_types -max_slew -max_capacitance -violators
 }
 
