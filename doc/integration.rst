@@ -610,9 +610,19 @@ The model holds function mode only. 25 signal pins have no arc in it, as
 listed under the AXI4 and AHB-Lite ports above: the 18 tied AXI outputs,
 which show up as unconstrained endpoints at the top, the five unconnected
 inputs, and ``scan_en`` and ``scan_mode``, which are held at 0. The model
-lists ``VDD`` and ``VSS`` as signal inputs without ``pg_pin``, it carries no
-transition or capacitance limits and no leakage, and its area (21,479.3 um2
-in run signoff-08) is not the area of the outline.
+carries no leakage, and its area (21,479.3 um2 in run signoff-08) is not
+the area of the outline.
+
+``VDD`` and ``VSS`` are ``pg_pin`` groups of the model, ``primary_power``
+and ``primary_ground``, and every signal pin names them as its related
+supply pins. Every input has a ``max_transition``, the slew that a
+``BUFx4_ASAP7_75t_L`` gives the pin with 10 fF on the port, and every
+output a ``max_capacitance`` of its own capacitance and 10 fF. These are
+the drive and load that the block was timed with, so your timing must
+report no slew or capacitance violation at the block's pins. The ranges at
+each corner are given in the Physical design guide (Hand-off views).
+Models without these groups, such as those that run signoff-08 itself
+wrote, list ``VDD`` and ``VSS`` as signal inputs.
 
 You must not take margin from the model's port slack. Read at the top with
 ideal clocks, the views of run signoff-08 give more slack than sign-off on
@@ -662,10 +672,10 @@ Hand-off views
 
 ``make views`` writes the views into ``build/mipgen/views`` from the final
 layout. It reads ``final.odb``, ``final.spef`` and ``final.gds``, and make
-builds them first where they are out of date. Each Liberty model comes from an
-OpenROAD session of its own, because with several corners loaded the fast
-model takes the slow corner's clock-to-output delays. The SS session also
-writes the abstract and copies the netlist and the SPEF.
+builds them first where they are out of date. Each view has a make rule of
+its own. Each Liberty model comes from an OpenROAD session of its own,
+because with several corners loaded the fast model takes the slow corner's
+clock-to-output delays.
 
 .. list-table::
    :header-rows: 1
@@ -674,16 +684,16 @@ writes the abstract and copies the netlist and the SPEF.
      - Written by
      - Use
    * - ``mipgen.lef``
-     - ``write_abstract_lef -bloat_occupied_layers`` (``flow/views.tcl``)
+     - ``write_abstract_lef -bloat_occupied_layers`` (``flow/views_lef.tcl``)
      - the abstract to place and route the top with: outline, signal pins on M4 and M5, supply pins on M8 and M9, obstruction on M1 to M9
    * - ``mipgen_slow.lib``, ``mipgen_typical.lib``, ``mipgen_fast.lib``
-     - ``write_timing_model`` at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C) on the extracted layout (``flow/views.tcl``)
+     - ``write_timing_model`` at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C) on the extracted layout (``flow/views.tcl``), with the supply pins and port limits added by ``flow/views_liberty.py``
      - the timing model to time the top with, function mode only
    * - ``mipgen.v``
-     - copy of ``final.v``
+     - copy of ``final.v`` (``flow.mk``)
      - the netlist of the final layout, without supply connections, for flat timing and gate-level simulation
    * - ``mipgen.spef``
-     - copy of ``final.spef``
+     - copy of ``final.spef`` (``flow.mk``)
      - the parasitics of the final layout for SS, TT and FF
    * - ``mipgen_func.sdc``, ``mipgen_shift.sdc``
      - ``write_sdc`` on the final layout with its extraction at SS, TT and FF, one session for each mode (``flow/views_sdc.tcl``)
@@ -721,15 +731,16 @@ Read-back check
 ``make views-check`` reads the views as you would: for each corner it
 places the block in a one-instance top, checks the outline, the pin edges
 and the pin sets of the abstract, the Liberty model and the netlist view,
-checks that both mode SDCs stand alone, restates the port budgets on the
-top and times every port through the model. It rebuilds none of the views,
+checks the model's supply pins and port limits, checks that both mode SDCs
+stand alone, restates the port budgets on the top and times every port
+through the model. It rebuilds none of the views,
 and ``VIEWS_DIR`` names other views. The Hand-off view read-back guide
 gives its checks and limits.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item, views of run signoff-08
+   * - Item, views of run signoff-08's final layout
      - SS
      - TT
      - FF
@@ -737,6 +748,14 @@ gives its checks and limits.
      - pass
      - pass
      - pass
+   * - Supplies
+     - ``VDD`` and ``VSS`` as ``pg_pin``
+     - ``VDD`` and ``VSS`` as ``pg_pin``
+     - ``VDD`` and ``VSS`` as ``pg_pin``
+   * - Limits at the top, slew and capacitance violations
+     - 0, 0
+     - 0, 0
+     - 0, 0
    * - Outline
      - 406.080 x 101.520 um
      - 406.080 x 101.520 um
@@ -758,8 +777,12 @@ gives its checks and limits.
      - +228.9 ps, +93.0 ps
      - +273.0 ps, +68.5 ps
 
-These figures come from the check that run signoff-08's ``make signoff``
-ran on the views it had just written (``runs/signoff-08/views_check.txt``).
+These figures come from ``make views-check`` on the views that ``make
+views`` wrote at commit fa03965 from a copy of run signoff-08's final
+database. Their outline, pin and slack figures are those of the check that
+run signoff-08's ``make signoff`` ran on its own views
+(``runs/signoff-08/views_check.txt``), which had no supply pins or limits
+and fail the present check.
 
 Scan and test modes
 -------------------

@@ -1118,7 +1118,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the views that integration places and times the block
-with into ``build/mipgen/views``, all from the final layout.
+with into ``build/mipgen/views``, all from the final layout. Every file has
+a make rule of its own, so you can rebuild one view without the others.
 
 .. list-table::
    :header-rows: 1
@@ -1127,17 +1128,17 @@ with into ``build/mipgen/views``, all from the final layout.
      - Written by
      - Contents
    * - ``mipgen_slow.lib``, ``mipgen_typical.lib``, ``mipgen_fast.lib``
-     - ``flow/views.tcl``, one session for each corner
-     - timing model at SS, TT and FF in mode ``func`` on the final SPEF, with the port drivers left out
+     - ``flow/views.tcl`` and ``flow/views_ports.tcl``, a session of each for every corner, then ``flow/views_liberty.py``
+     - timing model at SS, TT and FF in mode ``func`` on the final SPEF, with the port drivers left out, ``pg_pin`` groups for ``VDD`` and ``VSS`` and a limit on every signal pin
    * - ``mipgen_func.sdc``, ``mipgen_shift.sdc``
      - ``flow/views_sdc.tcl``, one session for each mode
      - the mode's constraints as ``write_sdc`` writes them, read on the final layout with its extraction at SS, TT and FF
    * - ``mipgen.lef``
-     - ``flow/views.tcl``, SS session
+     - ``flow/views_lef.tcl``
      - abstract with the occupied layers bloated
    * - ``mipgen.v``, ``mipgen.spef``
-     - ``flow/views.tcl``, SS session
-     - copies of ``final.v`` and ``final.spef``
+     - ``flow.mk``
+     - copies of ``final.v`` and ``final.spef``, which the final stage writes with ``final.odb``
    * - ``mipgen.gds``
      - ``flow.mk``
      - copy of ``final.gds``, in which the SRAM macros stay abstract
@@ -1146,6 +1147,81 @@ Each Liberty model is written in a session of its own, because with several
 corners loaded the fast model took the slow corner's clock-to-output
 delays. One SPEF serves every corner, because sign-off extracts the layout
 once, with one rule file, and times SS, TT and FF on that extraction.
+
+Supplies and port limits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``write_timing_model`` lists ``VDD`` and ``VSS`` as signal inputs and writes
+no pin limits. ``flow/views_liberty.py`` therefore rewrites its output. It
+replaces the two pins with ``pg_pin`` groups (``primary_power`` and
+``primary_ground``), maps ``VDD`` at the model's nominal voltage (0.63 V at
+SS, 0.70 V at TT, 0.77 V at FF) and ``VSS`` at 0 V, names both as the
+related supply pins of every signal pin, and adds the limits below. The
+supplies and their types come from the final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Pins
+     - Value
+     - Source
+   * - ``max_transition``
+     - every input, ``clk`` and ``hclk`` among them
+     - the slew at the pin when a ``BUFx4_ASAP7_75t_L`` drives it with 10 fF on the port, on the final SPEF at the model's corner
+     - ``set_driving_cell`` and ``set_load`` in ``constraints/interface.sdc``, which are the limits file's port driver and ``load_ff``
+   * - ``max_capacitance``
+     - every output
+     - the pin's own capacitance in the model and 10 fF
+     - ``load_ff`` in the limits file (``timing.port`` ``*``)
+
+The block's timing holds only while integration drives and loads the pins
+no harder than the block's own constraints do, and these limits state that
+in the model. OpenSTA counts an output's own capacitance (the port wire
+inside the block, up to 9.07 fF on ``m_axi_wdata[128]``) into the load that
+it checks, so the limit is that capacitance and 10 fF, and a 10 fF load at
+the top meets it exactly. The slews are read in ``flow/views_ports.tcl``,
+apart from the model. OpenSTA crashed when the drive was set again after
+``write_timing_model``, and a timing update before that command raised
+every input capacitance of the model by the 10 fF port load.
+
+Results
+~~~~~~~
+
+On a copy of run signoff-08's final database, ``make -j2 views`` at commit
+fa03965 wrote all nine files in 8 min 16 s, with no session above 4.3 GB.
+The final database was held as built (``make -o build/mipgen/final.odb``),
+because the scan settings in ``design/mipgen/block.tcl`` had changed since
+that run and would have redone every stage. The three models as the writer left them, the abstract, the netlist,
+the SPEF and the GDS are byte for byte those of run signoff-08, and the two
+SDCs differ from that run's only in the order of the SRAM macros' derate
+lines. ``make views-check`` passed at SS, TT and FF. Run signoff-08's own
+views passed the read-back of that time, which did not look at supplies or
+limits, and they fail it now with six misses a corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views from run signoff-08's final database
+     - SS
+     - TT
+     - FF
+   * - ``max_transition``, 332 inputs (ps)
+     - 37.15 to 85.73
+     - 24.67 to 55.74
+     - 18.19 to 39.16
+   * - ``max_transition`` of ``clk`` (ps)
+     - 44.50
+     - 29.81
+     - 22.15
+   * - ``max_capacitance``, 433 outputs (fF)
+     - 10.21 to 19.07
+     - 10.21 to 19.07
+     - 10.21 to 19.07
+
+The widest slews are on ``ahb_hwdata``, the inputs with the largest load
+(85.73 ps on ``ahb_hwdata[14]`` at SS, whose model capacitance is
+15.22 fF).
 
 The block's own constraints source ``constraints/interface.sdc`` and
 sign-off's clock-arrival procedures (``at_mean_arrival``), which
@@ -1158,13 +1234,6 @@ budget still counts from the register clock pin nearest the clock's mean
 arrival at all three corners (``-reference_pin``), which the abstract and
 the Liberty model do not contain, so integration restates the budgets at
 the top (Integration notes, Hand-off views).
-
-Run signoff-08 is the first sign-off run that built this set, and ``make
-views-check`` passed on it at SS, TT and FF with both SDCs. It found the
-abstract's outline at 406.08 x 101.52 um and every one of the 765 pins on
-its edge, and each of the 25 pins without an arc is tied, unloaded or held
-constant. The same scripts had been tried on run signoff-07's final layout
-with the same outcome (``runs/signoff-07/views_check_0223ba5.txt``).
 
 Sign-off
 --------
