@@ -160,7 +160,7 @@ proc chain_order {units column_width} {
   return $order
 }
 
-# Rank the core clock's gates by the mean x of their flops
+# Check the chain count against the clocks and the scan ports
 set core_clock [lindex $scan_clocks 0]
 set core_chains [expr {$scan_chain_count - [llength $scan_clocks] + 1}]
 if {$core_chains < 1} {
@@ -171,6 +171,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     error "scan: the block has no scan_in\[$chain\] or scan_out\[$chain\] for chain $chain of $scan_chain_count"
   }
 }
+
+# Rank the core clock's gates by the mean x of their flops
 set gate_flops {}
 foreach unit $units($core_clock) {
   dict lappend gate_flops [lindex $unit 3] $unit
