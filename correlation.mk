@@ -4,6 +4,8 @@ PYTHON ?= python3
 RC_SIGNOFF ?= build/signoff/mipgen
 RC_WORK ?= build/mipgen/rc_correlation
 RC_THREADS ?= 4
+# Layer RC under judgement, as the global-route stage set it from its own route
+RC_LAYER_RC ?= build/mipgen/6_grt_layer_rc.tcl
 # Corrected layer RC of the last run, never written over the committed file
 RC_CORRECTED ?= $(RC_WORK)/layer_rc.tcl
 CORRELATION_LOGS ?= build/mipgen/logs
@@ -18,7 +20,7 @@ DRIFT_SESSIONS ?= 3
 rc-correlation:
 	mkdir -p $(CORRELATION_LOGS)
 	set -o pipefail; $(PYTHON) scripts/rc_correlation/rc_correlation.py --signoff $(RC_SIGNOFF) --work $(RC_WORK) \
-	  --threads $(RC_THREADS) --write-layer-rc $(RC_CORRECTED) 2>&1 | tee $(CORRELATION_LOGS)/rc_correlation.log
+	  --layer-rc $(RC_LAYER_RC) --threads $(RC_THREADS) --write-layer-rc $(RC_CORRECTED) 2>&1 | tee $(CORRELATION_LOGS)/rc_correlation.log
 
 # Each stage's margin against the slack drift of single endpoints to sign-off
 stage-drift:

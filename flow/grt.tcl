@@ -55,6 +55,15 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -max_utiliz
 set_case_analysis 0 [get_ports $test_ports]
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repaired.rpt
+
+# Set M7 from this route's neighbour share, for the stage's figures and the RC correlation check
+# The share of M7 wire beside another net moved from 37% to 54% over runs signoff-04
+# to -08, and one capacitance per micron can't hold over that band (Physical design
+# guide, Layer RC fit).
+source scripts/rc_correlation/grt_layer_rc.tcl
+write_share_layer_rc $block $layer_rc_script $build_dir/6_grt_layer_rc.tcl
+source $build_dir/6_grt_layer_rc.tcl
+
 # Reports and the stage's figures use the constraints' own uncertainty
 unset_clock_uncertainty -hold $macro_clock_pins
 puts "grt: [expr {[llength [$block getInsts]] - $cells_before}] cells added by setup and hold repair"
