@@ -36,7 +36,7 @@ foreach net [$block getNets] {
 # checks them against sign-off's SPEF.
 extract_parasitics -ext_model_file $rules -max_res 0 -no_merge_via_res
 
-# Sum length, capacitance and resistance by layer and kind of net
+# Tables by layer and kind of net
 proc add {sums key value} {
   upvar $sums table
   dict set table $key [expr {[dict exists $table $key] ? [dict get $table $key] + $value : $value}]
@@ -61,46 +61,20 @@ if {[info exists ::env(RC_SEGMENTS)]} {
   }
   close $pitches_file
 }
-set extracted 0
 set tolerance 0.01
 set unmatched 0
-set dropped_caps {}
-set dropped_counts {}
-set length {}
-set caps {}
-set resistances {}
-set counts {}
+set routed_nets {}
 foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-    continue
+  if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    lappend routed_nets $net
   }
-  set kind [expr {[$net getSigType] eq "CLOCK" ? "clock" : "signal"}]
+}
 
-  # Centre-line length of every drawn segment, the measure sign-off's routing figures use
-  # Extraction has reordered the wire into a tree, so a branch starts at a junction point.
-  $decoder begin $wire
-  set last {}
-  set drawn 1
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$op in $point_ops} {
-      set point [lrange [$decoder getPoint] 0 1]
-      if {$drawn && $last ne {}} {
-        set step [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
-        add length "[[$decoder getLayer] getName],$kind" $step
-      }
-      set last $point
-    } elseif {$op == $odb::dbWireDecoder_JUNCTION} {
-      set last [lrange [$decoder getPoint] 0 1]
-    } elseif {$op in $path_ops} {
-      set last {}
-      set drawn [expr {$op != $odb::dbWireDecoder_VWIRE}]
-    }
-  }
-
-  # Match every segment of sign-off to the split segments it spans
-  # Walk up from the split segment of the naming shape until the resistance adds up to
-  # sign-off's. Split segments that no walk reaches lie on wires that sign-off dropped.
+# Match every segment of sign-off to the split segments it spans
+# Walk up from the split segment of the naming shape until the resistance adds up to
+# sign-off's. Split segments that no walk reaches lie on wires that sign-off dropped.
+set left_out {}
+foreach net $routed_nets {
   set id [$net getId]
   set rsegs [$net getRSegs]
   array unset feeding
@@ -129,11 +103,73 @@ foreach net [$block getNets] {
       puts "layer_caps: [$net getName] segment of shape [lindex [split $key ,] 1] is [format %.3f $target] ohm in sign-off, [format %.3f $sum] ohm in the split"
     }
   }
+  foreach rseg $rsegs {
+    if {![info exists kept([$rseg getId])]} {
+      dict set left_out [$rseg getId] $rseg
+    }
+  }
+}
+
+# Take the coupling to a left-out wire off the neighbour's segment too
+# Sign-off loses both sides of that coupling with the wire, while the split still
+# holds the neighbour's side. In run signoff-08 this put net coarse[31] 0.051 fF
+# and tail_write_data[213] 0.044 fF over sign-off.
+set coupling_off {}
+set coupling_off_nets {}
+dict for {rseg_id rseg} $left_out {
+  set node [$rseg getTargetCapNode]
+  foreach coupling [$node getCCSegs] {
+    set other [$coupling getSourceCapNode]
+    if {[$other getId] == [$node getId]} {
+      set other [$coupling getTargetCapNode]
+    }
+    foreach neighbour [[$other getNet] getRSegs] {
+      if {[$neighbour getTargetNode] == [$other getId] && ![dict exists $left_out [$neighbour getId]]} {
+        set cap [$coupling getCapacitance 0]
+        add coupling_off [$neighbour getId] $cap
+        add coupling_off_nets [[$other getNet] getName] $cap
+      }
+    }
+  }
+}
+
+# Sum length, capacitance and resistance by layer and kind of net
+set extracted 0
+set dropped_caps {}
+set dropped_counts {}
+set length {}
+set caps {}
+set resistances {}
+set counts {}
+foreach net $routed_nets {
+  set wire [$net getWire]
+  set kind [expr {[$net getSigType] eq "CLOCK" ? "clock" : "signal"}]
+
+  # Centre-line length of every drawn segment, the measure sign-off's routing figures use
+  # Extraction has reordered the wire into a tree, so a branch starts at a junction point.
+  $decoder begin $wire
+  set last {}
+  set drawn 1
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in $point_ops} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$drawn && $last ne {}} {
+        set step [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+        add length "[[$decoder getLayer] getName],$kind" $step
+      }
+      set last $point
+    } elseif {$op == $odb::dbWireDecoder_JUNCTION} {
+      set last [lrange [$decoder getPoint] 0 1]
+    } elseif {$op in $path_ops} {
+      set last {}
+      set drawn [expr {$op != $odb::dbWireDecoder_VWIRE}]
+    }
+  }
 
   # Capacitance and resistance of each segment, on its shape's layer
   set net_cap 0.0
   set net_res 0.0
-  foreach rseg $rsegs {
+  foreach rseg [$net getRSegs] {
     set shape [$wire getShape [$rseg getShapeId]]
     set cap [$rseg getCapacitance 0 1.0]
     set res [$rseg getResistance]
@@ -143,10 +179,13 @@ foreach net [$block getNets] {
     } else {
       set key "[[$shape getTechLayer] getName],$kind"
     }
-    if {![info exists kept([$rseg getId])]} {
+    if {[dict exists $left_out [$rseg getId]]} {
       add dropped_caps $key $cap
       dict incr dropped_counts $key
       continue
+    }
+    if {[dict exists $coupling_off [$rseg getId]]} {
+      set cap [expr {$cap - [dict get $coupling_off [$rseg getId]]}]
     }
     if {![$shape isVia] && $segments_file ne ""} {
       puts $segments_file "$extracted\t[[$shape getTechLayer] getName]\t[$shape xMin]\t[$shape yMin]\t[$shape xMax]\t[$shape yMax]\t[format %.6g $cap]\t[format %.6g $res]"
@@ -180,6 +219,14 @@ close $layers_file
 # Name the wires left out, and fail if a segment of sign-off has no match
 foreach key [lsort [dict keys $dropped_caps]] {
   puts "layer_caps: left out as sign-off does, $key: [dict get $dropped_counts $key] segments, [format %.4f [dict get $dropped_caps $key]] fF"
+}
+set coupling_total 0.0
+dict for {name cap} $coupling_off_nets {
+  set coupling_total [expr {$coupling_total + $cap}]
+}
+puts "layer_caps: coupling to left-out wires taken off [dict size $coupling_off_nets] nets, [format %.4f $coupling_total] fF"
+foreach {name cap} [lrange [lsort -real -decreasing -stride 2 -index 1 $coupling_off_nets] 0 9] {
+  puts "layer_caps:   $name [format %.4f $cap] fF"
 }
 if {$unmatched} {
   puts "layer_caps: $unmatched segments of sign-off have no match in the split"
