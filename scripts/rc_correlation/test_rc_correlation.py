@@ -9,6 +9,9 @@ import sys
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE))
+from rc_correlation import plain, read_tsv, signoff_slacks, spef_totals  # noqa: E402
+
 TABLES = ["layer_caps.tsv", "net_caps.tsv", "estimated.tsv", "extracted.tsv"]
 
 
@@ -36,6 +39,23 @@ def rewrite_slacks(path, shift):
         fields[2] = f"{float(fields[2]) + shift(fields[0].replace(chr(92), '')):.3f}"
         changed.append("\t".join(fields))
     path.write_text("\n".join([head] + changed) + "\n")
+
+
+def write_signoff_nets(path, spef, kinds):
+    """A split table equal to sign-off's net totals."""
+    rows = ["net\tkind\tcap_ff\tres_ohm"]
+    for name, cap in spef_totals(spef).items():
+        rows.append(f"{name}\t{kinds.get(name, 'signal')}\t{cap:.6g}\t0")
+    path.write_text("\n".join(rows) + "\n")
+
+
+def write_signoff_slacks(path, slacks_file):
+    """An own-session table equal to sign-off's setup slack."""
+    slacks, roles = signoff_slacks(slacks_file)
+    rows = ["endpoint\trole\tslack_ps\tstartpoint"]
+    for name, slack in slacks.items():
+        rows.append(f"{name}\t{roles[name]}\t{slack:.3f}\t-")
+    path.write_text("\n".join(rows) + "\n")
 
 
 def worst_endpoints(slacks_file, count):
@@ -69,12 +89,24 @@ def main():
     args.work.mkdir(parents=True)
     outcome = {"passed": 0, "failed": 0}
 
-    # Give each case its own copy of the run's tables
+    # Give each case its own copy of the run's tables, with the split and the own session equal to sign-off
+    # A run's own split or session may miss sign-off on a few nets or endpoints, which
+    # the check reports on that run. The cases judge the check's figures alone, so
+    # they must pass or fail in the same way on any run's tables.
+    say(f"writing sign-off's net totals and slacks in place of the run's split and own session")
+    spef = args.signoff / "parasitics" / f"{args.corner}.spef"
+    slacks_file = args.signoff / "timing" / "func" / args.corner / "sta.tsv"
+    kinds = {plain(row["net"]): row["kind"] for row in read_tsv(args.tables / "net_caps.tsv")}
+    write_signoff_nets(args.work / "signoff_nets.tsv", spef, kinds)
+    write_signoff_slacks(args.work / "signoff_slacks.tsv", slacks_file)
+
     def tables(case):
         folder = args.work / case
         folder.mkdir()
         for name in TABLES:
             shutil.copy(args.tables / name, folder / name)
+        shutil.copy(args.work / "signoff_nets.tsv", folder / "net_caps.tsv")
+        shutil.copy(args.work / "signoff_slacks.tsv", folder / "extracted.tsv")
         return folder
 
     def check(case, options):
@@ -126,6 +158,18 @@ def main():
                           for fields in (row.split("\t") for row in rows[1:])]
     (folder / "net_caps.tsv").write_text("\n".join(scaled) + "\n")
     expect("split_low", 1, r"^FAIL the split extraction does not reproduce sign-off's net totals",
+           ["--only", "layers", "--layer-rc", str(extracted_rc)])
+
+    # One net over both net limits fails, although the total holds
+    folder = tables("split_one_net")
+    rows = (folder / "net_caps.tsv").read_text().splitlines()
+    largest = max(range(1, len(rows)), key=lambda index: float(rows[index].split("\t")[2]))
+    fields = rows[largest].split("\t")
+    cap = float(fields[2])
+    fields[2] = f"{cap + max(0.06, 0.06 * cap):.6g}"
+    rows[largest] = "\t".join(fields)
+    (folder / "net_caps.tsv").write_text("\n".join(rows) + "\n")
+    expect("split_one_net", 1, r"^FAIL the split extraction does not reproduce sign-off's net totals \([+-]0\.0\d\d%, 1 nets off",
            ["--only", "layers", "--layer-rc", str(extracted_rc)])
 
     # Slack: an estimate equal to the extracted timing passes, 6% of endpoints 30 ps off fail
