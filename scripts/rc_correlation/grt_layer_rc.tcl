@@ -5,31 +5,38 @@ source scripts/rc_correlation/share_rc.tcl
 proc guide_share {block layer_name} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
-  set grid [[$block getGCellGrid] [expr {$vertical ? "getGridX" : "getGridY"}]]
-  if {[llength $grid] < 2} {
-    error "grt_layer_rc: no gcell grid in the block"
-  }
-  set step [expr {[lindex $grid 1] - [lindex $grid 0]}]
 
   # Collect each net's guide spans by gcell row or column
-  set spans {}
+  set boxes {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
     foreach guide [$net getGuides] {
-      if {[$guide getLayer] ne $layer} {
-        continue
+      if {[$guide getLayer] eq $layer} {
+        set box [$guide getBox]
+        if {$vertical} {
+          lappend boxes [list [$net getId] [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        } else {
+          lappend boxes [list [$net getId] [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+        }
       }
-      set box [$guide getBox]
-      if {$vertical} {
-        lassign [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] across_low across_high low high
-      } else {
-        lassign [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]] across_low across_high low high
-      }
-      for {set track $across_low} {$track < $across_high} {incr track $step} {
-        dict lappend spans $track [list [$net getId] $low $high]
-      }
+    }
+  }
+  if {![llength $boxes]} {
+    return {0.0 0.0}
+  }
+  set gcell_grid [$block getGCellGrid]
+  set grid [expr {$gcell_grid eq "NULL" ? {} : [$gcell_grid [expr {$vertical ? "getGridX" : "getGridY"}]]}]
+  if {[llength $grid] < 2} {
+    error "grt_layer_rc: no gcell grid in the block"
+  }
+  set step [expr {[lindex $grid 1] - [lindex $grid 0]}]
+  set spans {}
+  foreach box $boxes {
+    lassign $box net across_low across_high low high
+    for {set track $across_low} {$track < $across_high} {incr track $step} {
+      dict lappend spans $track [list $net $low $high]
     }
   }
 
@@ -74,6 +81,12 @@ proc write_share_layer_rc {block layer_rc_file target} {
   set caps {}
   foreach layer_name $share_rc(layers) {
     lassign [guide_share $block $layer_name] guide_length sharing
+
+    # Keep the committed value on a layer without guides, since no share can be told there
+    if {$guide_length == 0} {
+      puts "grt_layer_rc: $layer_name has no guides and keeps the value of $layer_rc_file"
+      continue
+    }
     set share [expr {$share_rc($layer_name,scale) * $sharing}]
     set cap [expr {$share_rc($layer_name,open) + $share_rc($layer_name,paired) * $share}]
     dict set caps $layer_name $cap
@@ -81,7 +94,8 @@ proc write_share_layer_rc {block layer_rc_file target} {
       $layer_name $guide_length [expr {100 * $sharing}] [expr {100 * $share}] $cap]
   }
   set stream [open $target w]
-  puts $stream "# Written by scripts/rc_correlation/grt_layer_rc.tcl from $layer_rc_file, with [join [dict keys $caps] {, }] from the global route's neighbour share"
+  set changed [expr {[dict size $caps] ? "with [join [dict keys $caps] {, }] from the global route's neighbour share" : "unchanged"}]
+  puts $stream "# Written by scripts/rc_correlation/grt_layer_rc.tcl from $layer_rc_file, $changed"
   foreach line $committed {
     if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)} $line -> layer_name] && [dict exists $caps $layer_name]} {
       set line [regsub {(-capacitance\s+)\S+} $line "\\1[format %.5E [dict get $caps $layer_name]]"]
