@@ -340,7 +340,8 @@ def main():
 
         # Run the extraction and the two timing sessions side by side
         if not args.reuse:
-            for name in ["layer_caps.tsv", "net_caps.tsv", "estimated.tsv", "extracted.tsv"]:
+            stale = (["layer_caps.tsv", "net_caps.tsv"] if layers else []) + (["estimated.tsv", "extracted.tsv"] if slack else [])
+            for name in stale:
                 (args.work / name).unlink(missing_ok=True)
             sessions = []
             spare = max(1, args.threads - 2)
