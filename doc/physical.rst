@@ -638,8 +638,11 @@ layouts. ``make rc-correlation`` judges the values that the run was built
 with and writes that run's own extracted values to
 ``build/mipgen/rc_correlation/layer_rc.tcl``. It never writes the committed
 file, so a run does not change what the next one reads. New values are
-adopted in a commit of their own. The first values came from run signoff-01,
-where the platform's capacitance was 7.7% over the extraction on M2, 9.0% on
+adopted in a commit of their own. M7 is the exception. The global-route
+stage sets its capacitance from the neighbour share of its own route and
+writes the result to ``build/mipgen/6_grt_layer_rc.tcl``, which the stage's
+reports and the check read (see M7 from the global route). The first values
+came from run signoff-01, where the platform's capacitance was 7.7% over the extraction on M2, 9.0% on
 M4 and 14.0% on M5, and 7.1% under it on M7.
 
 Layer RC fit
@@ -687,9 +690,18 @@ of them ran 468 um at 0.143 and 0.154 fF/um.
      - 1,075
      - 38.3%
      - 0.1540
+   * - signoff-07
+     - 1,264
+     - 48.0%
+     - 0.1638
+   * - signoff-08
+     - 1,024
+     - 53.9%
+     - 0.1720
 
-No M7 signal wire lies on the track next to an M7 power strap in these runs,
-and 15% of the M7 length passes under the M8 straps in each of them, so
+The figures of runs signoff-07 and -08 were measured on their final
+layouts after the fit. No M7 signal wire lies on the track next to an M7
+power strap in runs signoff-04 to -06, and 15% of the M7 length passes under the M8 straps in each of them, so
 neither moves the figure. Each run in turn was held out, fitted on the other
 two and judged with the check's 5% limit:
 
@@ -752,17 +764,18 @@ share. The committed values were fitted on all three runs:
 On the model, 0.1604 fF/um meets the 5% limit on M7 while its neighbour
 share stays between about 34% and 56%. A layout outside that band fails the
 check on M7 with these values, although M7 holds 0.2% of the wire
-capacitance.
+capacitance, so the global-route stage now sets M7 from the share (see M7
+from the global route).
 
 The values were not fitted on runs signoff-07 and -08. On run signoff-07's
 layout the check read M2 to M6 within 1.2% of the extraction and M7 at
 2.1% under it on 1,264 um. On run signoff-08's layout it read M2 to M6
 within 2.4% (M6) and M7 at 6.7% under the extraction on 1,024 um, where the
 extraction gave 0.1720 fF/um, more than on any fitted run, so the check
-fails on M7. The neighbour share
-of that layout's M7 wire was not measured, and the values were not fitted
-again. The global-route estimate put all 500 worst setup endpoints within
-25 ps of sign-off (median -0.7 ps, -13.5 to +19.0 ps).
+fails on M7. That layout's M7 wire has a neighbour on 53.9% of its
+length, the highest share of all five runs. The global-route estimate put
+all 500 worst setup endpoints within 25 ps of sign-off (median -0.7 ps,
+-13.5 to +19.0 ps).
 
 An extraction drops the segment that would close a wire loop, such as a
 pin that the router reaches on two paths, and the split now leaves out what
@@ -785,7 +798,34 @@ while the totals agreed within 0.001%:
      - 0.5870 fF
      - 0.5359 fF
 
-Why these two nets differ was not analysed.
+Each of the two nets runs on the M3 track next to a short M3 wire of
+another net that sign-off's extraction drops (``net16142`` at x 49.653 um,
+y 92.29 to 92.84 um, and ``net16430`` at x 249.993 um, y 51.88 to 52.34 um).
+A coupling capacitance is held on both nets, so sign-off loses the
+neighbour's side with the dropped wire, while the split kept it. The
+neighbour's side was 0.0512 fF on ``coarse[31]`` and 0.0435 fF on
+``tail_write_data[213]``. The split now takes that coupling off the
+neighbour's segment too, which on run signoff-08 took 0.411 fF off 49 nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Split before
+     - Split now
+     - Sign-off
+   * - ``u_vfilter.g_lane[0].g_channel[3].u_filter_channel.coarse[31]``
+     - 0.7588 fF
+     - 0.7076 fF
+     - 0.6978 fF
+   * - ``tail_write_data[213]``
+     - 0.5870 fF
+     - 0.5435 fF
+     - 0.5359 fF
+
+The remaining 0.010 and 0.008 fF were not traced. Run signoff-08's split
+item now passes with no net off and the totals within 0.001%, and run
+signoff-07's still does (0.514 fF off 71 nets, no net off).
 
 The route and finish stages extract with the platform's rules and its via
 resistance (17.2 ohm for V1 to V3, 11.8 ohm for V4 and V5, 8.2 ohm for V6 and
@@ -871,6 +911,69 @@ check's estimate session on the same layout: 0.10 and 0.40 in place of 0.25
 gave 474 and 462 of the 500 endpoints within 25 ps. The adjustment also
 steers the detailed router's guides, and 3 endpoints do not reach 95%, so it
 stays at 0.25.
+
+M7 from the global route
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The M7 figure can be made to hold in two ways. The share could be fixed by
+design, for example with a double-spacing rule on every net that reaches
+M7. The flow lets every signal net onto M7, so such a rule would reach
+routing on all layers and could be judged only on a new routed run. The share
+can also be predicted from the run's own global route, before detailed
+routing, and that can be judged on the saved global routes of runs
+signoff-07 and -08. The flow takes the second way.
+
+After the last incremental global route, the global-route stage measures
+the share of the M7 guide length that lies in a gcell column with another
+net's M7 guide, scales it to a neighbour share s and sets M7 to
+0.12597 + 0.07825 s fF/um. The line was fitted by least squares on the
+five-run table above without run signoff-08, so on the committed figures of
+runs signoff-04 to -06 and on run signoff-07's layout. The scale (0.8094)
+was fitted on run signoff-07 alone, the only fitted run with a saved global
+route. The stage's setup and hold repair still run on the committed M7
+value, and its reports and the RC correlation check on the predicted one.
+M2 to M6 keep the committed values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Guide share
+     - Predicted share
+     - Measured share
+     - Flow (fF/um)
+     - Extracted (fF/um)
+     - Error
+   * - signoff-07, fitted
+     - 59.3%
+     - 48.0%
+     - 48.0%
+     - 0.1635
+     - 0.1638
+     - -0.2%
+   * - signoff-08, held out
+     - 65.9%
+     - 53.4%
+     - 53.9%
+     - 0.1677
+     - 0.1720
+     - -2.5%
+
+The RC correlation check was run on both layouts with the M7 value that
+the prediction gives from each run's saved global route (``6_grt.odb``). It
+passed on both. M7 read -0.2% on run signoff-07 and -2.5% on run signoff-08,
+where the committed value had read -2.1% and -6.7%, and M2 to M6 were
+unchanged. The global-route estimate kept all 500 endpoints within 25 ps on
+both runs (median -2.9 and -0.7 ps).
+
+The line alone, on run signoff-08's measured share, reads -2.2%, so most of
+what remains on that run lies outside the share. The guide statistics of
+both runs were looked at when the measure was chosen, and only the scale and
+the line were fitted. With one run to fit the scale on and one to judge it,
+the prediction rests on little data, and the final run is the next run that
+it was not fitted on. The stage's M7 value moves by 0.0078 fF/um for every
+10 points of predicted share, so an error of about 5 points in the
+prediction costs about 2.4% on M7.
 
 Stage margins
 -------------
