@@ -932,7 +932,10 @@ runs signoff-04 to -06 and on run signoff-07's layout. The scale (0.8094)
 was fitted on run signoff-07 alone, the only fitted run with a saved global
 route. The stage's setup and hold repair still run on the committed M7
 value, and its reports and the RC correlation check on the predicted one.
-M2 to M6 keep the committed values.
+M2 to M6 keep the committed values. The stage was run again with this
+addition on run signoff-08's ``5_cts.odb``. It wrote M7 at 0.1677 fF/um, the
+value that the saved route of that run gives, and its summary figures were
+those of run signoff-08.
 
 .. list-table::
    :header-rows: 1

@@ -220,3 +220,7 @@ passes only if every case below ends as expected.
 | own session 2 ps from sign-off | fail |
 | corrected values aimed at the committed `layer_rc.tcl` | fail, refused, file unchanged |
 | no sign-off run | fail, cannot run |
+
+On the tables of runs signoff-07 and -08 every one of the 12 cases ends as
+expected, also on run signoff-08's earlier tables, which carry the two nets
+over the net limit.
