@@ -74,13 +74,13 @@ $(FLOW_BUILD)/3_pdn.odb: $(call stamp,flow/pdn.tcl $(OPEN_SCRIPTS)) $(FLOW_BUILD
 $(FLOW_BUILD)/4_place.odb: $(call stamp,flow/place.tcl flow/scan_stitch.tcl $(OPEN_SCRIPTS) $(SDC_FILES)) $(FLOW_BUILD)/3_pdn.odb
 	set -o pipefail; openroad -no_init -exit flow/place.tcl 2>&1 | tee $(FLOW_LOGS)/4_place.log
 
-$(FLOW_BUILD)/5_1_tree.odb: $(call stamp,flow/cts.tcl flow/macro_clocks.tcl $(OPEN_SCRIPTS) $(SDC_FILES)) $(FLOW_BUILD)/4_place.odb
+$(FLOW_BUILD)/5_1_tree.odb: $(call stamp,flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/macro_clocks.tcl $(OPEN_SCRIPTS) $(SDC_FILES)) $(FLOW_BUILD)/4_place.odb
 	set -o pipefail; openroad -no_init -exit flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_tree.log
 
 $(FLOW_BUILD)/5_cts.odb: $(call stamp,flow/cts_repair.tcl $(OPEN_SCRIPTS) $(SDC_FILES)) $(FLOW_BUILD)/5_1_tree.odb
 	set -o pipefail; openroad -no_init -exit flow/cts_repair.tcl 2>&1 | tee $(FLOW_LOGS)/5_cts.log
 
-$(FLOW_BUILD)/6_grt.odb: $(call stamp,flow/grt.tcl $(OPEN_SCRIPTS) $(SDC_FILES)) $(FLOW_BUILD)/5_cts.odb
+$(FLOW_BUILD)/6_grt.odb: $(call stamp,flow/grt.tcl scripts/rc_correlation/grt_layer_rc.tcl scripts/rc_correlation/share_rc.tcl $(OPEN_SCRIPTS) $(SDC_FILES)) $(FLOW_BUILD)/5_cts.odb
 	set -o pipefail; openroad -no_init -exit flow/grt.tcl 2>&1 | tee $(FLOW_LOGS)/6_grt.log
 
 $(FLOW_BUILD)/7_route.odb: $(call stamp,flow/route.tcl $(OPEN_SCRIPTS) $(SDC_FILES)) $(FLOW_BUILD)/6_grt.odb

@@ -170,3 +170,65 @@ is that of the freeze, commit 30d146a), and the Murphi models were run with
        sign-off's die area goal, placement, grid and LVS pass, and the views
        read-back finds the abstract's outline 406.08 x 101.52 um at SS, TT
        and FF
+   * - DR16
+     - A trunk designed from the entry buffer to the gates alone leaves the
+       failing nets as they are: run signoff-08's slowest pin (117.3 ps at
+       SS) hangs below the horizontal filter's one clock gate, in the
+       builder's tree of a unit spread along the outline, and the slow macro
+       buffer nets hang below the line buffer's gate, while the top of the
+       tree reads 36.3 ps at ``clk`` and 48.1 ps at the slowest gate output.
+     - high
+     - The span applies below every gate whose sinks spread beyond it. Each
+       gate gets a copy at the tap of every column that holds its sinks, and
+       the builder makes only the clusters under each copy (Physical design
+       guide, Clock plan).
+     - run tree-01 (tree trials at global route on run signoff-08's
+       placement): slowest pin 62.3 ps at SS against 122.6 ps; ``make
+       clock-slew`` on the final run: not yet run
+   * - DR17
+     - A check that the W payload holds through a core reset fails on the
+       design itself: ``unit_enable`` includes ``rst``, so in every core
+       reset of 3 ``clk`` cycles or more the W port register loads
+       ``w_in_data`` once ``w_port_valid`` has cleared, as mutant 16 does.
+     - high
+     - The reset test is dropped. In the idle windows outside reset the
+       register's source holds or the design reloads it too, except after an
+       abort with no write in flight, where the design can reload at the
+       same edge as the mutant, so no rule at the pins tells the two apart.
+       Mutant 16 stays a survivor, under sign-off's set-aside rule, whose
+       analysis stops at its CPU limit.
+     - run mutant-16 (12 bench runs and 105 abort jobs against the mutant,
+       sign-off's mutants 25 of 30 at patience 3 and 8) and the pending row
+       ``mipgen:mutants:all`` with its ``tool:`` reason: open
+   * - DR18
+     - Margins set from runs on the old tree miss again on the first full run
+       with the new one. When the tree changed before run signoff-07, the
+       tree-stage setup drift rose from 22.3 to 52.7 ps against a 23 ps
+       margin.
+     - high
+     - One full ``make signoff`` with the new trees and layer RC runs before
+       the final run, and the margins are set with its drift included. The
+       port-path share follows from the undrated insertion delay times 0.10.
+     - stage-drift check on the final run: not yet run
+   * - DR19
+     - Wire-bound clock pins are worst at FF (117.3 ps at SS and 122.3 ps at
+       FF on one extraction), so a span sized to 60 ps at SS reads about
+       62.6 ps at FF and fails.
+     - medium
+     - The span is sized at FF for wire-bound pins (k = 2.7 from run
+       signoff-08's slowest net at FF), with 5% in hand (57 ps).
+     - run tree-01 (slowest pin at SS, TT and FF at global route); ``make
+       clock-slew`` at SS, TT and FF in both modes on the final run: not yet
+       run
+   * - DR20
+     - The quoted insertion delay range (380 to 550 ps) is already derated
+       and spans rise to fall, so derating it again counts on-chip variation
+       twice. At the tree stage, ``set_wire_rc -clock -layer M5`` reads about
+       55% too much resistance for an M6 or M7 trunk.
+     - low
+     - The plan states the undrated latency at SS (486.8 ps for run
+       signoff-08's tree, 504.7 ps for the new one, both at global route)
+       and judges the trunk at global route. The trunk stays on the clock
+       layers, which the router fills mostly with M4 and M5, so the M5
+       estimate holds for it.
+     - run tree-01 (latency with derates off, at global route)

@@ -153,10 +153,10 @@ stops on a name in it that matches nothing.
      - buffers ports and the high-fanout enables, places for timing, stitches the chains and buffers their inputs, repairs design and setup, legalizes
      - a placement fault, the constraint, macro and supply checks, SLVT above 35% of the cells
    * - ``cts``
-     - ``flow/cts.tcl``, ``macro_clocks.tcl``, then ``cts_repair.tcl``
+     - ``flow/cts.tcl``, ``clock_trunk.tcl``, ``clock_balance.tcl``, ``macro_clocks.tcl``, then ``cts_repair.tcl``
      - ``4_place.odb``
      - ``5_1_tree.odb``, then ``5_cts.odb``
-     - adds an entry buffer at each clock port, resizes the gates, builds both trees, buffers far registers on slow leaf nets, hangs the macros on the tree, then in a new session fixes the tree's cells and repairs setup and hold
+     - adds an entry buffer at each clock port, resizes the gates, lays the trunk and its taps and copies each gate into every column that holds its sinks, builds the clusters under each copy, balances them with delay buffers, buffers far registers on slow leaf nets, hangs the macros on the tree, then in a new session fixes the tree's cells and repairs setup and hold
      - a placement fault or no register clock pin in the tree session, then the checks of the place stage
    * - ``grt``
      - ``flow/grt.tcl``
@@ -189,7 +189,7 @@ stops on a name in it that matches nothing.
      - streams the layout with the cells' GDS, leaving the SRAM macros abstract since they have none
      - a KLayout error
    * - ``views``
-     - ``flow/views.tcl``, ``flow/views_sdc.tcl``
+     - ``flow/views.tcl``, ``flow/views_ports.tcl``, ``flow/views_liberty.py``, ``flow/views_lef.tcl``, ``flow/views_sdc.tcl``, a rule for each view
      - ``final.odb``, ``final.spef``, ``final.gds``
      - ``views/NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``, ``NAME_func.sdc``, ``NAME_shift.sdc``, the LEF abstract, netlist, SPEF and GDS
      - writes a timing model in a session for each corner, and each mode's constraints with ``write_sdc`` in a session of its own with SS, TT and FF loaded
@@ -265,7 +265,7 @@ aside). Run signoff-06 ended at 0.1%.
      - kept out of synthesis and repair in every flavour. The two x4 flops have no scan twin. ``DFFASRHQNx1`` is instantiated by hand in ``reset_sync`` only, and the floorplan check fails on it anywhere else. The list gives no further reason for the fractional drives and the latches.
    * - ``clock_tree.txt``
      - ``BUFx24``, ``BUFx12``, ``BUFx8`` and ``BUFx4``, LVT, root first
-     - the tree builder's root and buffer list, also used to trace branches when the macros are hung on the tree. The leaf (``BUFx12``), entry (``BUFx24``), macro and reach (``BUFx8``) buffers are set in ``cts.tcl`` (Physical design guide, Clock plan).
+     - the trunk's buffer (the first) and the tree builder's buffer list, also used to trace branches when the macros are hung on the tree. The leaf (``BUFx12``), entry (``BUFx24``), macro and reach (``BUFx8``) and delay (``BUFx4``) buffers are set in ``cts.tcl`` (Physical design guide, Clock plan).
    * - ``hold_fix.txt``
      - ``BUFx2_ASAP7_75t_L``
      - the buffer that synthesis places on direct wire-to-wire connections (Yosys ``insbuf``). No repair call names it, so hold repair chooses its own buffers.

@@ -212,41 +212,134 @@ for them, and the drop itself is judged at sign-off. Run signoff-08 read
 Clock plan
 ----------
 
-The ``clk`` tree starts at the middle of the west edge. A ``BUFx24`` is
-placed at each clock port, found from the clocks' sources, and takes over
-every load of the port, so that the port drives only a few microns of wire
-and the tree is built from that buffer's net. Before this buffer, the port
-drove the trunk to a root buffer in the middle of the sinks unbuffered, 182
-um and 112 ps of slew at SS in run signoff-03 and 193 ps at SS in run
-signoff-06. The tree builder first balances the nine clock gates and the
-few ungated registers from the entry buffer, then builds a tree below each
-gate. The gates are resized from the synthesized ``ICGx1`` to ``ICGx4``
-before the tree is built, because each drives the wire to the root buffer
-of its own tree (177 ps of slew at SS at ``x1`` on run signoff-06's
-placement estimate, 50 ps at ``x4``). The leaf buffers are ``BUFx12``,
-whose smaller input loads the nets above them less than a ``BUFx24``, and
-the builder buffers long wires from each root (``-repair_clock_nets``).
-On run signoff-08's routed layout ``make clock-slew`` read 36.3 ps at the
-``clk`` port and 48.1 ps at the slowest gate output at SS, but 117.3 ps at
-SS and 122.3 ps at FF at the inputs of leaf buffers and macro clock buffers,
-50 to 66 pins over 60 ps in each mode and corner. The slowest net is one of
-the builder's lowest H-tree nets in the horizontal filter, whose ``BUFx24``
-drives 12 leaf buffers 65 to 87 um west of it over 118 um of wire. The net
-that feeds the macro buffers of line buffer slots 2 and 3 reaches 105 um
-from its driver (both read from that run's ``final.def``). Neither a slew
-limit in its characterization, nor buffers every 50 or 30 um, nor two
-clustering levels, nor smaller clusters brought the slowest pin of run
-signoff-06's placement under 124 ps, and a buffer for each group of loads
-on the slow tree nets (88 ps) raised the setup skew from 322 to 375 ps, so
-it was not adopted. The SRAM clock pins are taken off the tree while it is
-built, because the builder would otherwise balance them with the
-registers. Once the tree stands, each macro is hung on its own
-gate's branch behind a ``BUFx8`` of its own, 2 um from its clock pin, so
-that the branch's wire and load do not slow its edge. The tap is the branch
-net whose arrival, with that buffer, comes nearest to 40 ps before the mean
+The ``clk`` tree is laid out for the outline. Its registers and macros
+cover the whole 401.76 um of the core, and each of the nine clock gates
+clocks a unit that spreads over 97 to 245 um of it (run signoff-08's
+placement). A tree that the builder makes from one gate therefore needs nets
+longer than the span derived below, and in run signoff-08 those nets set the
+slowest tree pins (117.3 ps at SS and 122.3 ps at FF, against 60 ps). The
+flow builds the tree in three parts instead: a trunk along the outline, a
+copy of each clock gate at the trunk's taps, and clusters below each copy,
+which are the only part that the tree builder makes.
+
+Trunk
+~~~~~
+
+A ``BUFx24`` is placed at each clock port, found from the clocks' sources,
+and takes over every load of the port, so that the port drives only a few
+microns of wire. Before this buffer the port drove a root buffer in the
+middle of the sinks unbuffered (182 um and 112 ps of slew at SS in run
+signoff-03). From the ``clk`` entry buffer a chain of ``BUFx24`` repeaters
+runs along the core's middle line to the trunk's root at the middle of the
+core. The core is cut into eight columns of 50.2 um, the smallest power of
+two whose columns are no wider than 55 um, and the trunk is a balanced
+binary tree of ``BUFx24`` on the middle line from the root to one tap at the
+middle of each column. Every path from the root to a tap therefore has the
+same length (175.7 um) and the same five buffers. No link is longer than the
+span: each of the root's two links of 100.4 um has a repeater at its middle,
+and the entry buffer reaches the root over 200.9 um through three
+repeaters. ``flow/clock_trunk.tcl`` finds the ports, gates and sinks by
+query and reads the span (``clock_span``) and the column limit
+(``clock_tap_pitch``) from ``design/mipgen/block.tcl``. A clock whose sinks
+lie within one span in x gets one root buffer at their centre instead.
+``hclk``, whose 296 registers lie within 36.3 um in x in the west column, is
+built so.
+
+Gate copies
+~~~~~~~~~~~
+
+Each clock gate gets a copy in every column that holds its registers or
+macros, placed at the centre of those sinks and clocked from that column's
+tap. A copy takes the gate's enable and test inputs, so it gates exactly
+the same cycles, and sign-off's equivalence check takes cloned gates as
+enables. The synthesized gate serves the first of its columns. On run
+signoff-08's placement the nine gates became 34. The ungated registers of
+each column get a ``BUFx12`` of their own on the tap. The gates are
+resized from the synthesized ``ICGx1`` to ``ICGx4`` first, because each
+drives the wire to the root of its own cluster tree (177 ps of slew at SS at
+``x1`` on run signoff-06's placement estimate, 50 ps at ``x4``).
+
+Clusters and balance
+~~~~~~~~~~~~~~~~~~~~
+
+The tree builder then builds a tree below each gate copy and each ungated
+buffer, one net at a time (``clock_tree_synthesis -clk_nets``), from
+clusters of at most 20 registers within 30 um and ``BUFx12`` leaves, with
+``BUFx12`` and smaller buffers only. In a column the builder's upper levels
+are short, and it can hang many buffers on one net (16 on the root of the
+AXI read unit's column 3 tree in run tree-01), so a ``BUFx24`` there loads
+its own driver twice as much as a ``BUFx12`` does. The builder balances
+each of these trees alone, and a column holds 2 to 1,419 registers of one
+gate, so the trees differ in depth. The tree stage therefore reads the mean
+clock arrival of each tree's registers at SS on the placement estimate, and
+puts a ``BUFx4`` in front of each gate copy or ungated buffer whose tree is
+earlier than the latest by more than half a buffer's delay (about 12.5 ps),
+pass by pass, until none is (``flow/clock_balance.tcl``). On run
+signoff-08's placement the tree means spread from 430.0 to 511.2 ps, and 48
+delay buffers brought them within about 12.5 ps of the latest.
+``build/mipgen/reports/clock_balance.rpt`` lists each tree with its
+registers, its mean before and after, and its delay buffers.
+
+Span
+~~~~
+
+The slowest nets of run signoff-08 are wire-bound. The 1,580 um of wire of
+the nets over 60 ps at SS lie 57% on M4, 28% on M5 and 10% on M6 (read from
+that run's ``final.def``), where the layer RC gives 18.5 ohm/um and 0.165
+fF/um for the M4 and M5 mix (Wire RC and extraction). Such a pin reads about
+4% slower at FF than at SS on the one extraction (122.3 against 117.3 ps),
+so the span is sized at FF. The slew at a load L um from its driver is taken
+as the root sum of squares of the driver's output slew and k times the
+Elmore delay of the wire, rL(cL/2 + C), where C is the load at the far end.
+On run signoff-08's slowest net (a ``BUFx24`` whose 12 ``BUFx12`` loads
+stand up to 94.2 um away over 118.4 um of wire) this reads k = 2.6 at SS and
+k = 2.7 at FF, and the span is derived with k = 2.7. With 5% in hand the
+limit is 57 ps, and with a driver slew of 15 ps the Elmore delay may reach
+21.2 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Load at the far end
+     - Longest reach
+   * - trunk link or node (two ``BUFx24`` inputs)
+     - 4.5 fF
+     - 93 um
+   * - tap branch (one ``ICGx4`` clock input)
+     - 2.1 fF
+     - 106 um
+   * - tap with nine gate copies, taken as one load
+     - 19.2 fF
+     - 49 um
+
+The span is set to 60 um, which keeps every trunk link within 31 ps on the
+model. A column of 50.2 um keeps a tap's copies within 25 um of it in x,
+and even the tap of the most crowded column, taken as nine copies at one
+point, within its reach. The trunk is estimated and routed on the clock
+layers (M4 to M7) like the rest of the tree, and its links need no
+non-default rule at this span. The global router put 97% of the trunk's
+guides on M4 to M7 on M4 and M5 (run tree-01), where the tree stage's clock
+wire estimate (M5, 19 ohm/um) holds.
+
+The expected insertion delay of ``clk`` follows from the trunk's nine
+buffers, the gate and three to five levels of clusters. At global route on
+run signoff-08's placement it read 508.8 ps at SS without derating
+(registers from 474.2 to 537.1 ps), against 486.8 ps (449.2 to 565.0 ps)
+for that run's tree (run tree-01, trial 3).
+
+Macros
+~~~~~~
+
+The SRAM clock pins are taken off the tree while it is built, because the
+builder would otherwise balance them with the registers. Once the tree
+stands, each macro is hung on the tree of its own gate's copy in its
+column, behind a ``BUFx8`` of its own, 2 um from its clock pin, so that the
+tree's wire and load do not slow its edge. The tap is the net of that tree
+whose arrival, with that buffer, comes nearest to 40 ps before the mean
 arrival of the registers that feed the macro, or 10 ps before the earliest
-of them where the branches spread further. That gives the macros' 50 ps
-hold on their inputs a head start and saves hold buffers.
+of them where they spread further. That gives the macros' 50 ps hold on
+their inputs a head start and saves hold buffers.
 ``build/mipgen/reports/macro_clocks.rpt`` lists each macro's target and tap.
 
 The registers on port paths (those that a timed path links to an AXI,
@@ -310,11 +403,17 @@ to ``cts_tree_clock_slew.rpt`` and ``grt_clock_slew.rpt``.
      - 47.4 ps (17 pins over 45 ps) and 58.5 ps (53 pins over)
      - 57.6 ps
 
-With the tree of runs signoff-07 and -08 (entry buffers, ``ICGx4`` gates
-and ``BUFx12`` leaves) the step no longer holds its 45 ps target, and why
-was not analysed. Run signoff-08's slowest register clock pin
-(``coarse_sign_q_reg`` of horizontal filter channel 2) stands 2.4 ps under
-sign-off's limit.
+Sign-off's register clock slew at TT rose from 52.5 ps in run signoff-07 to
+57.6 ps in run signoff-08 on the leaf nets themselves. Both slowest pins
+hang on a ``BUFx12`` leaf with about 25 registers, whose output reads 26.4
+and 25.5 ps at TT. Run signoff-08's leaf net
+(``clknet_leaf_146`` of the horizontal filter) reaches 45 um and carries 66
+of its 86 um of wire on M2 and M3 (31 and 32 ohm/um), where run
+signoff-07's (``clknet_leaf_69`` of the vertical filter) carries 48 of 82
+um there (both read from the runs' ``final.def`` and sign-off's TT
+extraction). The clusters of 20 registers within 30 um of the present tree
+took the slowest register pin to 38.1 ps at SS and 32.8 ps at TT at global
+route (run tree-01, trial 3).
 
 The ``hclk`` tree stays in the west column, where all of its registers are.
 Clock wires are estimated on M5, whose 19 ohm/um is closer to the tree's real
@@ -486,9 +585,9 @@ folder that ``BLOCK_DIR`` names).
      - ``4_place.odb``, ``4_place.png``
      - buffers ports and high-fanout nets, places for timing, stitches the scan chains and buffers their inputs, repairs design (fanout to 32 loads) and setup, legalizes
    * - ``cts``
-     - ``flow/cts.tcl``, ``flow/cts_repair.tcl``
+     - ``flow/cts.tcl``, ``flow/clock_trunk.tcl``, ``flow/clock_balance.tcl``, ``flow/macro_clocks.tcl``, ``flow/cts_repair.tcl``
      - ``5_1_tree.odb``, ``5_cts.odb``
-     - builds both trees, hangs the SRAM clock pins on them, then in a new session reads the constraints against the built tree, fixes the tree's cells and repairs setup and hold
+     - lays the trunk, copies the gates to its taps, builds and balances the clusters, hangs the SRAM clock pins on them, then in a new session reads the constraints against the built tree, fixes the tree's cells and repairs setup and hold
    * - ``grt``
      - ``flow/grt.tcl``
      - ``6_grt.odb``
@@ -510,7 +609,7 @@ folder that ``BLOCK_DIR`` names).
      - ``final.gds``
      - streams the layout with the cells' GDS through the flow's KLayout script; the SRAM macros have no GDS and stay abstract
    * - ``views``
-     - ``flow/views.tcl``, ``flow/views_sdc.tcl``
+     - ``flow/views.tcl``, ``flow/views_ports.tcl``, ``flow/views_liberty.py``, ``flow/views_lef.tcl``, ``flow/views_sdc.tcl``
      - ``views/``
      - writes the hand-off views (see Hand-off views)
 

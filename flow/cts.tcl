@@ -6,8 +6,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # Tree settings
-set cluster_size 24
-set cluster_diameter 40
+set cluster_size 20
+set cluster_diameter 30
 set leaf_buffer BUFx12_ASAP7_75t_L
 set leaf_reach 40
 set macro_clock_pin clk
@@ -17,6 +17,10 @@ set macro_clock_buffer BUFx8_ASAP7_75t_L
 set reach_buffer BUFx8_ASAP7_75t_L
 set entry_buffer BUFx24_ASAP7_75t_L
 set tree_gate_cell ICGx4_ASAP7_75t_L
+set balance_buffer BUFx4_ASAP7_75t_L
+set balance_tolerance 8
+set balance_step 25
+set balance_passes 8
 
 # Take the SRAM clock pins off the register tree
 # The tree builder would put the macros on a tree of their own, balanced
@@ -63,14 +67,24 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $gates clock gates sized to $tree_gate_cell"
 
-# Build both trees
-clock_tree_synthesis -root_buf [lindex $clock_buffers 0] -buf_list $clock_buffers \
+# Lay the trunks and give each column its own gate copies
+source flow/clock_trunk.tcl
+detailed_placement
+
+# Build the clusters under each tap
+# With the list of nets, the tree builder keeps the trunk and builds a tree
+# below each net alone.
+set cluster_buffers [lrange $clock_buffers 1 end]
+clock_tree_synthesis -clk_nets [join $tree_roots] -root_buf [lindex $cluster_buffers 0] -buf_list $cluster_buffers \
   -sink_clustering_enable -sink_clustering_size $cluster_size \
   -sink_clustering_max_diameter $cluster_diameter -sink_clustering_buffer $leaf_buffer \
   -balance_levels -repair_clock_nets
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
+
+# Balance the subtrees
+source flow/clock_balance.tcl
 
 # Give far registers on slow leaf nets a clock buffer of their own
 # The tree builder can join registers far outside the cluster diameter on

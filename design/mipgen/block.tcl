@@ -44,3 +44,9 @@ set pin_script $block_dir/pins.tcl
 
 # Placement
 set place_density 0.60
+
+# Clock trunk
+# Longest clock net from driver to farthest load, and the widest column that
+# one tap serves (Physical design guide, Clock plan).
+set clock_span 60
+set clock_tap_pitch 55
