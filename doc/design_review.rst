@@ -4,7 +4,11 @@ Design review
 The design review of the plan, held against the requirements before design
 work, found the faults below. Each finding came with a failing case, was
 checked against the plan and the kit, and changed the plan. A second reading of the plan added DR13 and DR14, and DR15 records
-the outline correction made after run signoff-06. The last column names the
+the outline correction made after run signoff-06. DR16 to DR20 are the
+review of the clock structure for the outline, the last mutant and the stage
+margins, held before their scripts were written, and DR21 to DR23 record the
+layer RC, split extraction and hand-off view faults found on run
+signoff-08. The last column names the
 test or run that covers the case and its outcome on the present design. The
 bench runs named there are those of run signoff-08, the release build
 (sign-off's bench check, 16 of 16 items passed at commit 0223ba5, whose RTL
@@ -232,3 +236,41 @@ is that of the freeze, commit 30d146a), and the Murphi models were run with
        layers, which the router fills mostly with M4 and M5, so the M5
        estimate holds for it.
      - run tree-01 (latency with derates off, at global route)
+   * - DR21
+     - M7's capacitance per micron follows the share of its wire that runs
+       beside another net (37% to 54% over runs signoff-04 to -08), so one
+       fitted value read 6.7% under the extraction on run signoff-08, beyond
+       the specification's 5%.
+     - medium
+     - The global-route stage predicts M7's neighbour share from its own
+       guides and sets M7 from a line fitted on runs signoff-04 to -07
+       (Physical design guide, M7 from the global route).
+     - held-out run signoff-08 at -2.5% and run signoff-07 at -0.2% (RC
+       correlation check on both layouts: pass); ``fit_share.py`` fails on a
+       damaged held-out figure; the final run: not yet run
+   * - DR22
+     - The split extraction kept the neighbour's side of the coupling to
+       wires that sign-off's extraction drops, so two nets of run
+       signoff-08 read 0.061 and 0.051 fF over sign-off, and the check's
+       test passed 9 of 11 cases on that run's tables.
+     - low
+     - The split takes that coupling off the neighbour too, and the test
+       cases judge sign-off's own net totals and slacks, with a case of one
+       net off.
+     - RC correlation split item on runs signoff-07 and -08 (0 nets off);
+       ``make test-rc-correlation`` 12 of 12 on both runs' tables
+   * - DR23
+     - The hand-off Liberty models gave ``VDD`` and ``VSS`` no supply pins and
+       the ports no slew or load limits, so a top could drive or load the
+       block beyond what it was timed with, and the LEF, netlist and SPEF
+       were side outputs of the SS model's rule. The scan stitch named the
+       clocks and the chain count in a frozen script.
+     - medium
+     - ``flow/views_liberty.py`` adds ``pg_pin`` groups, ``max_transition``
+       on each input and ``max_capacitance`` on each output. Each view has
+       a rule of its own. The stitch reads ``scan_clocks`` and
+       ``scan_chain_count`` from the block's settings.
+     - ``make test-views-check`` (14 of 14 cases); views from run
+       signoff-08's final database pass the read-back at SS, TT and FF; the
+       stitch's chains on run signoff-08's placement are byte-identical to
+       the previous script's

@@ -117,44 +117,45 @@ with its figure, cause and attempts. In short:
 - Mutants: 25 of 30 caught against a bar of 26 (control 18 of 20). The
   survivors 0 and 24 change only the NaN encoding that the filter's
   canonical NaN makes equal, 13 a weight load where the one lane subtracts
-  zero, and 16 and 23 unit state only while their valids are low. The bench
-  checks the AXI outputs at rest from the second `clk` edge after every
-  `rst_n` release and carries R11G11B10F NaN payloads; neither caught a
-  survivor. Sign-off's own proofs stop at their CPU limit on this block.
-- Clock tree slew at every pin: leaf and macro buffer inputs reach 122.3 ps
-  at FF and 117.3 ps at SS against 60 ps. The slowest net is one of the
-  tree builder's lowest H-tree nets, whose `BUFx24` drives 12 leaf buffers
-  65 to 87 um away over 118 um of wire. Register clock
-  pins reach 64.1 ps at SS (sign-off's limit is at TT, 57.6 ps). Six
-  attempts are listed in `signoff/pending`.
-- RC correlation: M7's fitted capacitance is 6.7% under the extraction on
-  1,024 um, where it was 2.1% under in run signoff-07. The value holds only
-  while M7's share of wire beside another net stays between about 34% and
-  56%. The split extraction item fails on two nets, suspected to be the
-  coupling of neighbours to wires that sign-off's extraction drops; this
-  was not shown.
+  zero, and 23 a tail macro's data only while its valid is low. Survivor 16
+  shows at the pins only after an abort with no write in flight, where the
+  design can reload at the same edge, so no rule at the pins tells the two
+  apart (run mutant-16). Sign-off's set-aside rule covers 16 and 23, but
+  its analysis stops under a CPU limit of 26 s at patience 3 and 8, so the
+  pending row's reason starts with `tool:`.
+- Clock tree slew at every pin: run signoff-08's tree read 122.3 ps at FF
+  and 117.3 ps at SS against 60 ps. The tree is now laid out for the
+  outline (trunk, gate copies per column, the builder's clusters under each
+  copy; Physical design guide, Clock plan). On run signoff-08's placement
+  at global route its slowest pin read 63.0, 51.0 and 49.2 ps at SS, TT
+  and FF, still 3.0 ps over at SS (run tree-01). It has not yet been judged
+  on a routed layout.
+- RC correlation: M7 now takes the capacitance that the global-route stage
+  predicts from its own route's neighbour share, which read -2.5% on run
+  signoff-08's layout (-6.7% with the single value) and -0.2% on run
+  signoff-07's. The split item's two nets of run signoff-08 came from
+  coupling to wires that sign-off's extraction drops, now taken off the
+  neighbour too. The prediction's scale was fitted on one run and judged on
+  one.
 - Stage margins: at placement the setup drift of the write-back registers
-  behind `m_axi_wready` (p99 117.2 ps) exceeds the margin of 110 ps.
-  Placement has ideal clocks, and the tree later clocks that branch 44.1 ps
-  before the port reference register at SS, about half of the median
-  drift; the data path's share was not analysed. The tree and global-route
-  margins cover their drift.
-- Register clock slew at TT is 57.6 ps against 60 ps, 5.1 ps more than in
-  run signoff-07 with the same tree; the rise was not traced.
-- Hold buffers: the tree stage inserted 8,472 and global routing 501 (9,752
-  and 525 in run signoff-07).
-- The routed repair had nothing to mend in run signoff-08. Its buffering
-  and incremental routing were exercised only on a copy of run signoff-07's
-  build (run eco-02, 45.3 GB peak).
-- Views: the Liberty models are in function mode only and list `VDD` and
-  `VSS` as signal pins without `pg_pin` or slew limits. Each view SDC counts
-  the port budgets from one register clock pin chosen with three corners
-  loaded, while sign-off chooses one at each corner; that pin exists only
-  in the netlist view. The LEF, netlist and SPEF are side outputs of the SS
-  model's make rule.
-- Frozen flow: `flow/scan_stitch.tcl` still names the clocks `clk` and
-  `hclk` and eight chains, and the project's floorplan check holds this
-  block's 12 macros and pin sides (flow guide, Known limits).
+  behind `m_axi_wready` (p99 117.2 ps in run signoff-08) exceeds the margin
+  of 110 ps. Placement has ideal clocks, and about half of that drift is
+  the tree's latency between the port reference register and the
+  write-back branch. The margins have not yet been set from a run with the
+  new tree.
+- Register clock slew at TT was 57.6 ps against 60 ps in run signoff-08,
+  5.1 ps more than in run signoff-07, on a leaf net with 66 of its 86 um of
+  wire on M2 and M3. The new clusters read 32.8 ps at TT at global route
+  (run tree-01).
+- The routed repair's buffering and incremental routing were exercised only
+  on a copy of run signoff-07's build (run eco-02, 45.3 GB peak).
+- Views: the Liberty models are in function mode only. They now carry
+  `pg_pin` groups and port limits, and each view has a make rule of its
+  own. Each view SDC counts the port budgets from one register clock pin
+  chosen with three corners loaded, while sign-off chooses one at each
+  corner.
+- Frozen flow: the project's floorplan check holds this block's 12 macros
+  and pin sides (flow guide, Known limits).
 - Detailed routing peaks at 36.3 GB, so two routing runs can't share this
   machine.
 - Duplicated structure remains in the RTL (level geometry in the sequencer
