@@ -82,10 +82,12 @@ will stop or go wrong.
 
    * - Expectation
      - Read by
-   * - Clock ports ``clk`` and ``hclk``, with every flop clocked from one of them
-     - ``scan_stitch.tcl``, which stops on a flop clocked from any other port, and ``eco.tcl`` and ``eco_swap.tcl``, which hold the port registers of these two clocks
-   * - Eight chains on ``scan_in[0]`` to ``scan_in[7]`` and ``scan_out[0]`` to ``scan_out[7]``, chains 0 to 6 on ``clk`` and chain 7 on ``hclk``
-     - ``scan_stitch.tcl``
+   * - Every flop clocked from one of the clock ports named in ``scan_clocks``
+     - ``scan_stitch.tcl``, which stops on a flop clocked from any other port
+   * - Clock ports ``clk`` and ``hclk``
+     - ``eco.tcl`` and ``eco_swap.tcl``, which hold the port registers of these two clocks
+   * - ``scan_chain_count`` chains on ``scan_in[N]`` and ``scan_out[N]``, the first clock's flops on all but one chain for each later clock
+     - ``scan_stitch.tcl``, which stops on a missing scan port
    * - Test controls named ``scan_en`` and ``scan_mode``
      - ``eco.tcl`` and ``eco_swap.tcl`` (the other stages take ``test_ports``)
    * - SRAM macros ``fakeram7_128x64`` and ``fakeram_256x64``
@@ -96,8 +98,8 @@ will stop or go wrong.
      - ``grt.tcl`` counts them, and the macro check stops the floorplan, place and tree stages on any other orientation
    * - ``set_clock_uncertainty -hold VALUE [get_clocks CLOCK]`` for the macro clock in the function mode's SDC, written in that form
      - ``grt.tcl``, which reads it by pattern and stops without it
-   * - Clock gates of ``ICGx1_ASAP7_75t_L``
-     - ``scan_stitch.tcl``, which keys flops by their gate, and ``cts.tcl``, which resizes the gates
+   * - Clock gates of ``ICGx1_ASAP7_75t_L`` (a cell with a ``GCLK`` pin)
+     - ``scan_stitch.tcl``, which keys flops by their gate, ``cts.tcl``, which resizes the gates, and ``clock_trunk.tcl``, which copies every cell with a ``GCLK`` pin on a clock's entry net into the columns
 
 Stages
 ------
