@@ -278,7 +278,11 @@ pass by pass, until none is (``flow/clock_balance.tcl``). On run
 signoff-08's placement the tree means spread from 430.0 to 511.2 ps, and 48
 delay buffers brought them within about 12.5 ps of the latest.
 ``build/mipgen/reports/clock_balance.rpt`` lists each tree with its
-registers, its mean before and after, and its delay buffers.
+registers, its mean before and after, and its delay buffers. Where a tree
+pin still reads over 45 ps on the placement estimate, the buffer that drives
+its net becomes the next larger one (``replace_cell``), which keeps every
+register's level. On run signoff-08's placement 12 buffers were sized so,
+and the slowest tree pin at the tree stage fell from 56.1 to 48.0 ps.
 
 Span
 ~~~~

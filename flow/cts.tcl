@@ -86,6 +86,50 @@ estimate_parasitics -placement
 # Balance the subtrees
 source flow/clock_balance.tcl
 
+# Size up the drivers of slow tree nets
+# The builder's trees use BUFx12 and smaller, so that a buffer with many
+# buffers below it loads its own driver lightly. Where a tree pin still reads
+# over the target, the buffer that drives its net becomes the next larger
+# one, which keeps the tree's depth and every register's level.
+set sized_buffers 0
+for {set round 1} {$round <= 2} {incr round} {
+  set drivers {}
+  foreach row [clock_tree_slews] {
+    lassign $row slew kind pin
+    if {$slew <= $tree_clock_slew_target} {
+      break
+    }
+    if {[lindex $kind end] eq "output" || $kind eq "port"} {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] [list [$iterm getInst] $slew]
+      }
+    }
+  }
+  set sized 0
+  dict for {name entry} $drivers {
+    lassign $entry inst slew
+    set index [lsearch -exact $clock_buffers [[$inst getMaster] getName]]
+    if {$index <= 0 || $name in $trunk_cells} {
+      continue
+    }
+    set larger [lindex $clock_buffers [expr {$index - 1}]]
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$larger] 0]
+    puts [format "cts: %s sized to %s for %.1f ps" $name $larger $slew]
+    incr sized
+  }
+  if {!$sized} {
+    break
+  }
+  incr sized_buffers $sized
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "cts: $sized_buffers tree buffers sized up for pins over $tree_clock_slew_target ps"
+
 # Give far registers on slow leaf nets a clock buffer of their own
 # The tree builder can join registers far outside the cluster diameter on
 # one leaf net (about 90 um in run signoff-05, with 82 ps of clock slew at

@@ -105,12 +105,16 @@ at the far input), while TT and FF read 51.0 and 49.2 ps. Two rows of taps
 write-back unit's cell 5,1 root on the placement estimate, against 56.1 ps
 for trial 3, and it was stopped there.
 
-The flow takes trial 3. Its slowest pin still reads 3.0 ps over 60 ps at
-SS at global route, so ``make clock-slew`` can fail at SS on it. A step that
-swapped the driver of each tree net over 45 ps for the next larger buffer
-(17 buffers) left the tree stage's figures unchanged to 0.1 ps, although the
-database held the larger cells, so the step was not trusted and was left
-out. Trial 1 also showed that the placement estimate reads load-bound nets
+The flow takes trial 3 and adds a step at the tree stage that sizes the
+driver of each tree net whose slowest pin reads over 45 ps on the placement
+estimate to the next larger buffer. A first version swapped the masters in
+the database, and the tree stage's figures did not change to 0.1 ps. With
+``replace_cell`` the timer sees the new cell: on trial 3's global-route
+database the vertical filter's driver went from ``BUFx12`` to ``BUFx24``
+and its far input from 63.0 to 48.5 ps at SS, and at the tree stage 12
+buffers were sized and the slowest tree pin fell from 56.1 to 48.0 ps. That
+step was not judged at global route before run signoff-09 took it.
+Trial 1 also showed that the placement estimate reads load-bound nets
 low (52.0 ps at the tree stage for the pin that read 62.3 ps at global
 route).
 
