@@ -121,6 +121,12 @@ for {set round 1} {$round <= 2} {incr round} {
     puts [format "cts: %s sized to %s for %.1f ps" $name $larger $slew]
     incr sized
   }
+
+  # Read the slews again before legalizing
+  # Without a timing query here the next round read the slews from before
+  # the swap (run signoff-09).
+  set slowest [lindex [clock_tree_slews] 0]
+  puts [format "cts: round %d sized %d buffers, slowest tree pin %.1f ps at %s" $round $sized [lindex $slowest 0] [lindex $slowest 2]]
   if {!$sized} {
     break
   }
