@@ -400,86 +400,65 @@ endpoints at sign-off and times each stage database again as the stage
 timed it.
 
 Each margin covers the 99th percentile (nearest rank) of that drift. It is
-the largest 99th percentile of runs signoff-04 to -07, rounded up to a whole
-ps, and never below the margin that the flow repaired to in those runs,
-because the drift was measured on layouts repaired to it. The worst
+the largest 99th percentile of runs signoff-04 to -09 rounded up to a whole
+ps, and on setup 10% more for the spread from one run to the next. Hold
+takes no such headroom, since every ps of hold margin at the tree stage
+takes in thousands of scan links (at 23 ps, 12,791 endpoints and 13,521
+buffers on run signoff-09's tree, against 6,787 and 8,532 at 18 ps). The worst
 endpoint is not the basis. It is a single path (251.1 ps at placement in run
 signoff-06), a margin costs repair on every endpoint of the stage, and the
 routed repair mends setup and hold again on its own extraction, which
-matches sign-off's. The stage margin guide (Margins and the rule) gives the
-reasoning.
+matches sign-off's.
 
-Runs signoff-04 to -06 set the margins that run signoff-07 was built with
-(87, 23 and 5 ps of setup). Run signoff-07, the first with the entry
-buffers at the clock ports and the present gates and leaves, drifted beyond
-them on setup, on the write-back registers behind ``m_axi_wready``, whose
-input budget counts from the port reference register. Its drift sets the
-present setup margins. Run signoff-08, built with them, kept the tree and
-global-route drift within them (p99 51.2 and 37.0 ps) and exceeded the
-placement margin on the same endpoints (117.2 ps against 110 ps), because
-placement has ideal clocks and cannot see the latency that the tree later
-puts between the port reference register and the write-back branch (44.1 ps
-at SS, about half of the median drift of these endpoints).
+The placement setup margin has a part that is derived, not fitted. With
+ideal clocks, placement cannot see the latency that the tree later puts on
+a path that counts from a port budget: with the 5% late and 5% early clock
+derates, such a path loses 0.10 times the undrated insertion delay. At the
+planned 509 ps of ``clk`` at SS that is 51 ps. The fitted part is the
+largest 99th percentile less each run's own share (72 ps), plus 10%
+(79 ps), so the margin is 130 ps. The physical design guide (Stage margins,
+Port-path share at placement) gives the derivation. For your block, take
+0.10 times your planned undrated insertion delay and do not derate a
+latency figure that already carries the derates.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Side
-     - p99, signoff-04
-     - p99, signoff-05
-     - p99, signoff-06
-     - p99, signoff-07
-     - Margin of signoff-07
+     - largest p99, runs -04 to -09
+     - Margin of runs -08 and -09
      - Margin
    * - place
      - setup
-     - 74.4 ps
-     - 86.1 ps
-     - 76.2 ps
-     - 109.7 ps
-     - 87 ps
+     - 120.1 ps (run -09)
      - 110 ps
+     - 130 ps
    * - place
      - hold
-     - 48.3 ps
-     - 52.5 ps
-     - 45.5 ps
-     - 35.3 ps
+     - 52.5 ps (run -05)
      - 53 ps
      - 53 ps
    * - cts
      - setup
-     - 14.8 ps
-     - 22.3 ps
-     - 18.1 ps
-     - 52.7 ps
-     - 23 ps
+     - 52.7 ps (run -07)
      - 53 ps
+     - 58 ps
    * - cts
      - hold
-     - 15.3 ps
-     - 17.7 ps
-     - 14.2 ps
-     - 12.3 ps
+     - 20.8 ps (run -09)
      - 18 ps
-     - 18 ps
+     - 21 ps
    * - grt
      - setup
-     - 1.1 ps
-     - 2.4 ps
-     - -1.4 ps
-     - 39.9 ps
-     - 5 ps
+     - 39.9 ps (run -07)
      - 40 ps
+     - 44 ps
    * - grt
      - hold
-     - 11.8 ps
-     - 13.7 ps
-     - 13.0 ps
-     - 10.6 ps
+     - 16.3 ps (run -09)
      - 14 ps
-     - 14 ps
+     - 17 ps
 
 ``flow/settings.tcl`` reads the margins from
 ``scripts/stage_drift/margins.csv`` and stops when a row for place, cts or
@@ -489,7 +468,7 @@ estimate only. The tree stage repairs setup and hold to its margins. The
 global-route stage does the same and keeps 10 ps more hold at the SRAM
 inputs, set in that session as extra hold uncertainty on the macros' clock
 pins. ``make stage-drift`` fails when the 99th percentile of the run or of
-an earlier run in ``DRIFT_RUNS`` (by default runs signoff-04 to -07) lies
+an earlier run in ``DRIFT_RUNS`` (by default runs signoff-04 to -09) lies
 above its margin, and when a session, table or figure is missing or can't
 be read. ``make stage-drift DRIFT_KEEP=runs/NAME`` keeps a run's endpoint
 table for later checks.

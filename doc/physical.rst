@@ -1098,16 +1098,16 @@ that the ``stage-drift`` check judges. The margins in force are:
      - Hold margin
    * - place
      - placement, ideal clocks
-     - 110 ps, with a stage target of -47 ps
+     - 130 ps, with a stage target of -47 ps
      - 53 ps, judged against the estimate only, since placement repairs no hold
    * - cts
      - placement, propagated clocks
-     - 53 ps
-     - 18 ps
+     - 58 ps
+     - 21 ps
    * - grt
      - global routes
-     - 40 ps
-     - 14 ps, and 24 ps at the SRAM inputs
+     - 44 ps
+     - 17 ps, and 27 ps at the SRAM inputs
 
 The SRAM inputs keep 10 ps more hold margin at grt, set in that session
 alone as extra hold uncertainty on the twelve macros' clock pins. In run
@@ -1127,32 +1127,62 @@ database's global routes at the global-route stage, on the flow's slow and
 fast corners. The drift of an endpoint is its stage slack less its
 sign-off slack.
 
-Each margin covers the 99th percentile (nearest rank) of that drift. It is
-the largest 99th percentile of runs signoff-04 to -07, rounded up to a
-whole ps, and never below the margin that the flow repaired to in those
-runs, since the drift was measured on layouts repaired to it. The worst
-endpoint is not the basis, for three reasons. It is a single path (the
-worst placement drift was 92.7, 260.0, 251.1 and 162.5 ps in the four
-runs). A margin applies to every endpoint of the stage. And the routed
-repair mends setup and hold again on its own extraction, which matches
-sign-off's, so an endpoint beyond the percentile that misses there is
-repaired before sign-off. The check lists such endpoints by name.
+Each margin covers the 99th percentile (nearest rank) of that drift. A
+setup margin is the largest 99th percentile of runs signoff-04 to -09 plus
+10%, rounded up to a whole ps; the 10% is for the spread from one run to
+the next. A hold margin is the largest 99th percentile rounded up, without
+the 10%: at 23 ps the tree stage's hold repair on run signoff-09's tree took
+in 12,791 endpoints (6,787 at 18 ps), inserted 13,521 buffers (8,532) and
+stopped with RSZ-0064 and the tail buffer's SRAM inputs 15.7 ps short of
+zero, where at 18 ps it met its margin everywhere (run margins-01). Hold
+margins have no headroom for that spread: between runs signoff-08 and -09
+the tree-stage hold drift rose by 4.8 ps. The worst endpoint is not the basis, for
+three reasons. It is a single path (the worst placement drift was 92.7,
+260.0, 251.1 and 162.5 ps in runs signoff-04 to -07). A margin applies to
+every endpoint of the stage. And the routed repair mends setup and hold
+again on its own extraction, which matches sign-off's, so an endpoint
+beyond the percentile that misses there is repaired before sign-off. The
+check lists such endpoints by name.
 
-Run signoff-08 is the first run built with these margins. The check judges
-its endpoints with the tables kept from runs signoff-04 to -07, and the
-figures below are from its ``stage_drift.rpt``.
+Port-path share at placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At placement the clocks are ideal, so a path that starts or ends at a port
+budget sees none of the latency that the tree later adds. The budgets count
+from the port reference register (integration guide, Port timing), whose clock
+arrives at the insertion delay L. With the clock derates of sign-off
+(5% late on the launch, 5% early on the capture), a path from a register
+clocked at L late to one clocked at L early loses 0.05 L + 0.05 L = 0.10 L
+against the ideal clocks of placement, before any skew between the two.
+L is the undrated insertion delay: the derates act on it once, in the
+timing of each run, and are not applied again to a latency that already
+carries them. The planned L of ``clk`` at SS is 509 ps (Clock plan,
+insertion delay, from run tree-01 and 508.9 ps at global route in run
+signoff-09), so the port-path share is 0.10 x 509 = 50.9 ps, and the
+placement setup margin takes 51 ps of it as derived, not fitted.
+
+In every run the endpoints that set the placement setup percentile are the
+write-back registers behind ``m_axi_wready``, which are port paths. The
+fitted part is therefore the 99th percentile less each run's own share.
+Run signoff-08 (L = 486.8 ps at global route, share 48.7 ps) leaves
+68.5 ps, and run signoff-09 (share 50.9 ps) 69.2 ps. The databases of runs
+signoff-04 to -07 are gone and their L was not measured. Run signoff-07's
+largest p99 (109.7 ps) leaves at most 72 ps for any L above 377 ps, and
+its macro tree taps lay at 414 to 423 ps (its macro clock report), so the
+fitted part is taken as 72 ps, and 79 ps with the 10%. The placement setup
+margin is 51 + 79 = 130 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Side
-     - p99, signoff-04
-     - p99, signoff-05
-     - p99, signoff-06
-     - p99, signoff-07
-     - p99, signoff-08
-     - Worst, signoff-08
+     - p99, -04
+     - p99, -05
+     - p99, -06
+     - p99, -07
+     - p99, -08
+     - p99, -09
      - Margin
    * - place
      - setup
@@ -1160,9 +1190,9 @@ figures below are from its ``stage_drift.rpt``.
      - 86.1 ps
      - 76.2 ps
      - 109.7 ps
-     - 117.2 ps, fails
-     - 133.6 ps
-     - 110 ps
+     - 117.2 ps
+     - 120.1 ps
+     - 130 ps (51 derived, 79 fitted)
    * - place
      - hold
      - 48.3 ps
@@ -1170,7 +1200,7 @@ figures below are from its ``stage_drift.rpt``.
      - 45.5 ps
      - 35.3 ps
      - 33.9 ps
-     - 46.6 ps
+     - 29.7 ps
      - 53 ps
    * - cts
      - setup
@@ -1179,8 +1209,8 @@ figures below are from its ``stage_drift.rpt``.
      - 18.1 ps
      - 52.7 ps
      - 51.2 ps
-     - 52.6 ps
-     - 53 ps
+     - 50.7 ps
+     - 58 ps
    * - cts
      - hold
      - 15.3 ps
@@ -1188,8 +1218,8 @@ figures below are from its ``stage_drift.rpt``.
      - 14.2 ps
      - 12.3 ps
      - 16.0 ps
-     - 16.8 ps
-     - 18 ps
+     - 20.8 ps
+     - 21 ps
    * - grt
      - setup
      - 1.1 ps
@@ -1197,8 +1227,8 @@ figures below are from its ``stage_drift.rpt``.
      - -1.4 ps
      - 39.9 ps
      - 37.0 ps
-     - 39.0 ps
-     - 40 ps
+     - 21.2 ps
+     - 44 ps
    * - grt
      - hold
      - 11.8 ps
@@ -1206,13 +1236,17 @@ figures below are from its ``stage_drift.rpt``.
      - 13.0 ps
      - 10.6 ps
      - 9.5 ps
-     - 12.5 ps
-     - 14 ps
+     - 16.3 ps
+     - 17 ps
+
+The figures are from the ``stage_drift.rpt`` of each run (runs signoff-08
+and -09 in their run folders), and the endpoint tables that the check reads
+for the earlier runs are kept in ``runs/signoff-04`` to ``runs/signoff-09``.
 
 Run signoff-07 was built with the margins of runs signoff-04 to -06 (87, 23
 and 5 ps of setup) and drifted beyond them on setup at every stage (127,
 443 and 481 of its 500 endpoints at place, cts and grt), and its setup
-drift set the present setup margins. Its endpoints beyond the old margins
+drift set the setup margins of run signoff-08. Its endpoints beyond the old margins
 were the write-back registers behind ``m_axi_wready`` (``m_axi_wdata``,
 ``w_hold_data``, ``tag_room_reg``, ``write_idle_reg``), whose input budget
 counts from the port reference register. On the routed layout that
@@ -1220,15 +1254,23 @@ register's clock arrives 62 ps after the write-back branch's. Why the tree
 and global-route estimates move further from the extraction on them with
 that run's tree was not analysed.
 
-Run signoff-08 stayed within the present margins at every stage and side
-but placement setup. There 24 of its 500 endpoints drifted beyond 110 ps,
+Run signoff-08 stayed within its margins (110, 53 and 40 ps of setup) at
+every stage and side but placement setup. There 24 of its 500 endpoints drifted beyond 110 ps,
 all of them write-back registers: ``write_idle_reg`` by 133.6 ps (176.0 ps
 at placement, 42.4 ps at sign-off), and 11 ``m_axi_wstrb``, 11
 ``w_hold_data`` and one ``m_axi_wdata`` register by 110 to 117 ps. A
-placement setup margin of 118 ps would cover all five runs. The margin is
-still 110 ps, so the stage-drift check fails on it. Repairing to that
-margin, the placement stage ended at -0.6 ps with ideal clocks, within its
-target of -47 ps.
+placement setup margin of 118 ps would have covered all five runs.
+Repairing to 110 ps, the placement stage ended at -0.6 ps with ideal
+clocks, within its target of -47 ps.
+
+Run signoff-09, the first full run with the trunk and the global route's M7
+value, was built with the same margins. Its p99 drift passed them at
+placement hold and at tree and global-route setup and went beyond them at
+placement setup (120.1 ps, 36 write-back registers beyond 110 ps), tree
+hold (20.8 ps) and global-route hold (16.3 ps). The hold endpoints beyond
+are the scan links into ``u_hfilter.u_credit_queue.entry``, the same that
+its routed extraction left up to 1.4 ps short and that ended at +0.3 ps at
+sign-off. Its drift set the present margins.
 
 The margins have changed with the runs:
 
@@ -1247,10 +1289,14 @@ The margins have changed with the runs:
      - 87, 23 and 5 ps
      - 53, 18 and 14 ps (24 ps at the SRAM inputs)
      - p99 endpoint drift of signoff-04 to -06
-   * - signoff-08, from commit 8f4882c
+   * - signoff-08 and -09, from commit 8f4882c
      - 110, 53 and 40 ps
      - 53, 18 and 14 ps (24 ps at the SRAM inputs)
      - p99 endpoint drift of signoff-04 to -07
+   * - from commit 69e3e44
+     - 130, 58 and 44 ps
+     - 53, 21 and 17 ps (27 ps at the SRAM inputs)
+     - p99 endpoint drift of signoff-04 to -09, plus 10% on setup, and the derived port-path share at placement
 
 Worst slack against worst slack hides the endpoints that drift further. In
 run signoff-05 the outputs ``m_axi_wvalid`` and ``m_axi_rready``, on paths

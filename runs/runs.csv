@@ -50,3 +50,8 @@ signoff-08,2026-12-27,0223ba5,cts,46.2,0.0,2.2,-,-,15937.8,119635
 signoff-08,2026-12-27,0223ba5,grt,30.9,0.0,12.5,0,-,15976.3,120146
 signoff-08,2026-12-27,0223ba5,route,13.9,0.0,5.5,-,0,15976.3,120146
 signoff-08,2026-12-27,0223ba5,final,13.9,0.0,5.5,-,0,15976.3,120146
+signoff-09,2026-12-28,68f300f,place,-0.6,-0.6,-17.2,-,-,15059.4,109952
+signoff-09,2026-12-28,68f300f,cts,40.0,0.0,12.7,-,-,15995.1,120082
+signoff-09,2026-12-28,68f300f,grt,22.1,0.0,13.7,0,-,16013.2,120294
+signoff-09,2026-12-28,68f300f,route,3.5,0.0,-1.4,-,0,16013.2,120294
+signoff-09,2026-12-28,68f300f,final,9.6,0.0,0.3,-,245,16013.7,120301
