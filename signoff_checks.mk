@@ -5,7 +5,7 @@ CHAINS ?= build/mipgen/reports/scan_chains.rpt
 CHECKS_BUILD := build/checks
 PYTHON ?= python3
 
-.PHONY: scan-shift reset-xsim clock-slew test-scan-shift test-reset-xsim test-clock-slew
+.PHONY: scan-shift reset-xsim clock-slew rtl-chain test-scan-shift test-reset-xsim test-clock-slew test-rtl-chain
 
 # Trace every chain and shift a pattern through all of them
 scan-shift:
@@ -39,3 +39,14 @@ test-clock-slew:
 	mkdir -p $(CHECKS_BUILD)
 	set -o pipefail; bash scripts/clock_slew/test.sh 2>&1 | tee $(CHECKS_BUILD)/test-clock-slew.log
 	tail -n 1 $(CHECKS_BUILD)/test-clock-slew.log | grep -q ' passed, 0 failed$$'
+
+# Final netlist against the RTL through the synthesized netlist, where sign-off's rtl check can't pair registers
+RTL_CHAIN_REPORT ?= build/signoff/mipgen/report.json
+rtl-chain:
+	mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; $(PYTHON) scripts/rtl_chain/rtl_chain.py --report $(RTL_CHAIN_REPORT) --synth build/mipgen/1_synth.v \
+	  --reference scripts/rtl_chain/reference.txt 2>&1 | tee $(CHECKS_BUILD)/rtl-chain.log
+
+test-rtl-chain:
+	mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; bash scripts/rtl_chain/test.sh 2>&1 | tee $(CHECKS_BUILD)/test-rtl-chain.log

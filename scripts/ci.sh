@@ -28,6 +28,7 @@ step "early sign-off on the placed design" \
   signoff run $config --early build/mipgen/4_place.odb --out build/signoff/ci-early
 step "floorplan and scan targets" make check-floorplan
 step "floorplan check on a damaged design" make test-check-floorplan
+step "equivalence chain check on bad inputs" make test-rtl-chain
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
