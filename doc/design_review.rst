@@ -10,10 +10,10 @@ margins, held before their scripts were written, and DR21 to DR23 record the
 layer RC, split extraction and hand-off view faults found on run
 signoff-08. The last column names the
 test or run that covers the case and its outcome on the present design. The
-bench runs named there are those of run signoff-08, the release build
-(sign-off's bench check, 16 of 16 items passed at commit 0223ba5, whose RTL
+bench runs named there are those of run signoff-10, the release 1.1 build
+(sign-off's bench check, 16 of 16 items passed at commit 69e3e44, whose RTL
 is that of the freeze, commit 30d146a), and the Murphi models were run with
-``make model`` at commit 0223ba5.
+``make model`` at commit 0223ba5, with the same RTL.
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +188,9 @@ is that of the freeze, commit 30d146a), and the Murphi models were run with
        guide, Clock plan).
      - run tree-01 (tree trials at global route on run signoff-08's
        placement): slowest pin 62.3 ps at SS against 122.6 ps; ``make
-       clock-slew`` on the final run: not yet run
+       clock-slew`` on runs signoff-09 and -10: pass in both modes at SS, TT
+       and FF (run -10: slowest pin 57.2 ps at SS, 56.6 ps at FF; sign-off's
+       register clock slew at TT 36.6 ps, 57.6 ps in run signoff-08)
    * - DR17
      - A check that the W payload holds through a core reset fails on the
        design itself: ``unit_enable`` includes ``rst``, so in every core
@@ -202,8 +204,9 @@ is that of the freeze, commit 30d146a), and the Murphi models were run with
        Mutant 16 stays a survivor, under sign-off's set-aside rule, whose
        analysis stops at its CPU limit.
      - run mutant-16 (12 bench runs and 105 abort jobs against the mutant,
-       sign-off's mutants 25 of 30 at patience 3 and 8) and the pending row
-       ``mipgen:mutants:all`` with its ``tool:`` reason: open
+       sign-off's mutants 25 of 30 at patience 3 and 8), runs signoff-09 and
+       -10 (signoff 1.6d, the same stop at 26 s, 25 of 30) and the pending
+       row ``mipgen:mutants:all`` with its ``tool:`` reason: open
    * - DR18
      - Margins set from runs on the old tree miss again on the first full run
        with the new one. When the tree changed before run signoff-07, the
@@ -213,7 +216,12 @@ is that of the freeze, commit 30d146a), and the Murphi models were run with
      - One full ``make signoff`` with the new trees and layer RC runs before
        the final run, and the margins are set with its drift included. The
        port-path share follows from the undrated insertion delay times 0.10.
-     - stage-drift check on the final run: not yet run
+     - run signoff-09 (the run with the new trees and layer RC): margins set
+       from runs -04 to -09 (Physical design guide, Stage margins), with
+       51 ps of the placement setup margin derived; run margins-01 (hold
+       margins); stage-drift check on run signoff-10: tree and global-route
+       setup and every hold drift covered, placement setup fails (136.8 ps
+       against 130 ps): open
    * - DR19
      - Wire-bound clock pins are worst at FF (117.3 ps at SS and 122.3 ps at
        FF on one extraction), so a span sized to 60 ps at SS reads about
@@ -222,8 +230,8 @@ is that of the freeze, commit 30d146a), and the Murphi models were run with
      - The span is sized at FF for wire-bound pins (k = 2.7 from run
        signoff-08's slowest net at FF), with 5% in hand (57 ps).
      - run tree-01 (slowest pin at SS, TT and FF at global route); ``make
-       clock-slew`` at SS, TT and FF in both modes on the final run: not yet
-       run
+       clock-slew`` at SS, TT and FF in both modes on run signoff-10: pass,
+       slowest pin 57.2 ps at SS and 56.6 ps at FF
    * - DR20
      - The quoted insertion delay range (380 to 550 ps) is already derated
        and spans rise to fall, so derating it again counts on-chip variation
@@ -235,7 +243,8 @@ is that of the freeze, commit 30d146a), and the Murphi models were run with
        and judges the trunk at global route. The trunk stays on the clock
        layers, which the router fills mostly with M4 and M5, so the M5
        estimate holds for it.
-     - run tree-01 (latency with derates off, at global route)
+     - run tree-01 (latency with derates off, at global route); run
+       signoff-10 at global route: 507.5 ps against the planned 509 ps
    * - DR21
      - M7's capacitance per micron follows the share of its wire that runs
        beside another net (37% to 54% over runs signoff-04 to -08), so one
@@ -247,7 +256,8 @@ is that of the freeze, commit 30d146a), and the Murphi models were run with
        (Physical design guide, M7 from the global route).
      - held-out run signoff-08 at -2.5% and run signoff-07 at -0.2% (RC
        correlation check on both layouts: pass); ``fit_share.py`` fails on a
-       damaged held-out figure; the final run: not yet run
+       damaged held-out figure; runs signoff-09 and -10: M7 -0.3% and -3.5%,
+       RC correlation check pass
    * - DR22
      - The split extraction kept the neighbour's side of the coupling to
        wires that sign-off's extraction drops, so two nets of run
@@ -257,8 +267,8 @@ is that of the freeze, commit 30d146a), and the Murphi models were run with
      - The split takes that coupling off the neighbour too, and the test
        cases judge sign-off's own net totals and slacks, with a case of one
        net off.
-     - RC correlation split item on runs signoff-07 and -08 (0 nets off);
-       ``make test-rc-correlation`` 12 of 12 on both runs' tables
+     - RC correlation split item on runs signoff-07 to -10 (0 nets off);
+       ``make test-rc-correlation`` 12 of 12 on runs -07 and -08's tables
    * - DR23
      - The hand-off Liberty models gave ``VDD`` and ``VSS`` no supply pins and
        the ports no slew or load limits, so a top could drive or load the
@@ -273,4 +283,5 @@ is that of the freeze, commit 30d146a), and the Murphi models were run with
      - ``make test-views-check`` (14 of 14 cases); views from run
        signoff-08's final database pass the read-back at SS, TT and FF; the
        stitch's chains on run signoff-08's placement are byte-identical to
-       the previous script's
+       the previous script's; views from run signoff-10's final database pass
+       the read-back at SS, TT and FF (0 misses)

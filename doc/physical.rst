@@ -330,7 +330,8 @@ The expected insertion delay of ``clk`` follows from the trunk's nine
 buffers, the gate and three to five levels of clusters. At global route on
 run signoff-08's placement it read 508.8 ps at SS without derating
 (registers from 474.2 to 537.1 ps), against 486.8 ps (449.2 to 565.0 ps)
-for that run's tree (run tree-01, trial 3).
+for that run's tree (run tree-01, trial 3). On run signoff-10's own
+placement it read 507.5 ps (486.8 to 536.8 ps) at global route.
 
 Macros
 ~~~~~~
@@ -1271,6 +1272,17 @@ hold (20.8 ps) and global-route hold (16.3 ps). The hold endpoints beyond
 are the scan links into ``u_hfilter.u_credit_queue.entry``, the same that
 its routed extraction left up to 1.4 ps short and that ended at +0.3 ps at
 sign-off. Its drift set the present margins.
+
+Run signoff-10, the first built with the present margins, stayed within
+them at every stage and side but placement setup, where its p99 drift read
+136.8 ps against 130 ps (24 write-back registers beyond, the worst
+``m_axi_wdata[89]_reg`` by 139.0 ps). Those endpoints' placement slack
+stayed near run signoff-09's (164.1 against 167.0 ps for the worst) while
+their sign-off slack fell (25.0 against 44.8 ps), and the median drift of
+the 500 rose from 87.8 to 109.3 ps; the derived share accounts for 51 ps of
+it at the run's insertion delay (507.5 ps at global route), and the rest was
+not analysed. Its hold drift (32.5, 9.4 and 14.3 ps) and tree and
+global-route setup drift (54.8 and 25.8 ps) lay within the margins.
 
 The margins have changed with the runs:
 

@@ -55,3 +55,8 @@ signoff-09,2026-12-28,68f300f,cts,40.0,0.0,12.7,-,-,15995.1,120082
 signoff-09,2026-12-28,68f300f,grt,22.1,0.0,13.7,0,-,16013.2,120294
 signoff-09,2026-12-28,68f300f,route,3.5,0.0,-1.4,-,0,16013.2,120294
 signoff-09,2026-12-28,68f300f,final,9.6,0.0,0.3,-,245,16013.7,120301
+signoff-10,2026-12-28,69e3e44,place,-9.6,-9.6,-17.0,-,-,15061.5,109959
+signoff-10,2026-12-28,69e3e44,cts,31.4,0.0,-17.1,-,-,16252.4,123604
+signoff-10,2026-12-28,69e3e44,grt,24.9,0.0,8.2,0,-,16326.6,124584
+signoff-10,2026-12-28,69e3e44,route,20.7,0.0,5.0,-,0,16326.6,124584
+signoff-10,2026-12-28,69e3e44,final,20.7,0.0,5.0,-,0,16326.6,124584
