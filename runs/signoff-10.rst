@@ -201,8 +201,21 @@ Release run
 -----------
 
 ``signoff run signoff/mipgen.toml --release`` ran on the same build at
-commit d7ac82e with an output folder of its own. Its verdict is in
-``runs/signoff-10/release_verdicts.txt``.
+commit d7ac82e with an output folder of its own (18:10 to 18:51). It gave
+SIGNOFF FAIL: 26 checks passed, including the comparison of the figures
+with ``runs/signoff.csv`` (19 of 19), and mutants and rtl failed, since at a
+release an open item fails. The rtl check failed there in the same way. The
+excerpt is in ``runs/signoff-10/release_verdicts.txt``.
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 323 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+   FAIL  rtl          4 of 6 items passed, 964 s
+           fail registers: 414 of 14797 registers' next states differ from the RTL
+           fail macros: 9 of 892 macro inputs differ from the RTL
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL mipgen (not signed off): 26 passed; failed: mutants, rtl
 
 What failed or went unchecked
 -----------------------------

@@ -19,8 +19,9 @@ its own equiv check proves equal, register by register, to a synthesized
 netlist byte-identical to run signoff-09's, whose final netlist passed rtl.
 Both items stand in `signoff/pending` with reasons that start with `tool:`,
 and the own check `make rtl-chain` stands in for the rtl check. The release
-run on the same build (`signoff run --release`) is in
-`runs/signoff-10/release_verdicts.txt`. Timing, hold, clock slew at the
+run on the same build (`signoff run --release`) gave SIGNOFF FAIL with 26
+checks passed, since at a release an open item fails
+(`runs/signoff-10/release_verdicts.txt`). Timing, hold, clock slew at the
 register clock pins, port skew, slew and load, IR drop, DRC, LVS, routing,
 coverage, equivalence to the synthesized netlist and gate-level simulation
 pass. Of the project's own checks, the floorplan, scan shift, four-state
@@ -41,7 +42,7 @@ commit d7ac82e.
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; rtl fails (registers, macros: a pairing failure, `tool:` rows), mutants open | signoff-10 |
-| Release verdict (`--release`) | SIGNOFF PASS | see `runs/signoff-10/release_verdicts.txt` | signoff-10 |
+| Release verdict (`--release`) | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, the comparison with `runs/signoff.csv` included; mutants and rtl fail, as open items do at a release | signoff-10 |
 | Core clock at SS 0.63 V 100 C, 5% OCV, 28 ps | 943 ps | worst setup slack +19.4 ps | signoff-10 |
 | Hold, every corner and mode | 0 ps or better | +5.0 ps (FF) | signoff-10 |
 | Clock slew at register clock pins, TT | 60 ps | 36.6 ps | signoff-10 |
