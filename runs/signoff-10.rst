@@ -217,6 +217,16 @@ excerpt is in ``runs/signoff-10/release_verdicts.txt``.
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF FAIL mipgen (not signed off): 26 passed; failed: mutants, rtl
 
+Sign-off with the landing pending rows
+--------------------------------------
+
+``signoff run signoff/mipgen.toml`` ran again on the same build at commit
+d7ac82e, with the pending rows that land and an output folder of its own
+(18:52 to 19:31). It gave SIGNOFF OPEN: 26 checks passed, including the
+comparison with ``runs/signoff.csv``, and mutants and rtl stayed open under
+their ``tool:`` rows. The excerpt is in
+``runs/signoff-10/signoff_verdicts_d7ac82e.txt``.
+
 What failed or went unchecked
 -----------------------------
 

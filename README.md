@@ -41,7 +41,7 @@ commit d7ac82e.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; rtl fails (registers, macros: a pairing failure, `tool:` rows), mutants open | signoff-10 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL at 69e3e44: 25 checks pass; rtl fails (registers, macros: a pairing failure), mutants open. SIGNOFF OPEN at d7ac82e with the `tool:` rows for rtl: 26 pass, mutants and rtl open (`runs/signoff-10/signoff_verdicts_d7ac82e.txt`) | signoff-10 |
 | Release verdict (`--release`) | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, the comparison with `runs/signoff.csv` included; mutants and rtl fail, as open items do at a release | signoff-10 |
 | Core clock at SS 0.63 V 100 C, 5% OCV, 28 ps | 943 ps | worst setup slack +19.4 ps | signoff-10 |
 | Hold, every corner and mode | 0 ps or better | +5.0 ps (FF) | signoff-10 |
