@@ -53,7 +53,7 @@ def check_items(report_path, names):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="final netlist against the RTL through the synthesized netlist")
     parser.add_argument("--report", type=Path, required=True, help="this run's sign-off report.json")
     parser.add_argument("--synth", type=Path, required=True, help="this run's synthesized netlist")
     parser.add_argument("--reference", type=Path, required=True, help="the reference file")
