@@ -1162,9 +1162,12 @@ insertion delay, from run tree-01 and 508.9 ps at global route in run
 signoff-09), so the port-path share is 0.10 x 509 = 50.9 ps, and the
 placement setup margin takes 51 ps of it as derived, not fitted.
 
-In every run the endpoints that set the placement setup percentile are the
-write-back registers behind ``m_axi_wready``, which are port paths. The
-fitted part is therefore the 99th percentile less each run's own share.
+In runs signoff-07 to -10 the endpoints at the placement setup percentile
+are the write-back registers behind ``m_axi_wready``, which are port paths.
+In runs -04 to -06 the same registers stand among the six that drifted
+most, beside ``u_axi_read.ar_ready_reg`` and, as the single worst in runs
+-05 and -06, the horizontal filter's clock gate, which is not a port path.
+The fitted part is therefore the 99th percentile less each run's own share.
 Run signoff-08 (L = 486.8 ps at global route, share 48.7 ps) leaves
 68.5 ps, and run signoff-09 (share 50.9 ps) 69.2 ps. The databases of runs
 signoff-04 to -07 are gone and their L was not measured. Run signoff-07's
