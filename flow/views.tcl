@@ -15,11 +15,27 @@ foreach lib [concat $libs($corner) $macro_libs($corner)] {
 }
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
-read_constraints $sdc(func)
-read_spef $build_dir/final.spef
 
 # Leave the port drivers out, so that the model does not count them into every arc
+# write_timing_model counts the delay of the clock port's driving cell into
+# every arc, which the top's own driver then adds again. OpenSTA keeps a
+# driving cell over a later set_drive (on run signoff-10's layout at FF,
+# clk (in) took 10.0 ps with set_drive 0 as without), so the constraints are
+# read with set_driving_cell doing nothing, and the inputs get no drive.
+rename set_driving_cell views_set_driving_cell
+proc set_driving_cell {args} {
+  incr ::views_drivers_skipped
+}
+set ::views_drivers_skipped 0
+read_constraints $sdc(func)
+rename set_driving_cell {}
+rename views_set_driving_cell set_driving_cell
+if {$::views_drivers_skipped == 0} {
+  error "views: the constraints set no driving cell, so the skip above is stale"
+}
+puts "views: $::views_drivers_skipped set_driving_cell left out"
 set_drive 0 [all_inputs]
+read_spef $build_dir/final.spef
 
 write_timing_model -library_name ${design}_$corner $work_dir/${design}_$corner.lib
 puts "views: wrote $work_dir/${design}_$corner.lib"
