@@ -400,40 +400,50 @@ endpoints at sign-off and times each stage database again as the stage
 timed it.
 
 Each margin covers the 99th percentile (nearest rank) of that drift. It is
-the largest 99th percentile of runs signoff-04 to -09 rounded up to a whole
-ps, and on setup 10% more for the spread from one run to the next. Hold
-takes no such headroom, since every ps of hold margin at the tree stage
-takes in thousands of scan links (at 23 ps, 12,791 endpoints and 13,521
-buffers on run signoff-09's tree, against 6,787 and 8,532 at 18 ps). The worst
-endpoint is not the basis. It is a single path (251.1 ps at placement in run
-signoff-06), a margin costs repair on every endpoint of the stage, and the
-routed repair mends setup and hold again on its own extraction, which
-matches sign-off's.
+the largest 99th percentile of runs signoff-04 to -09 and retimed-10
+rounded up to a whole ps, on setup 10% more for the spread from one run to
+the next, and never below the margin that the flow repaired to in those
+runs, since a smaller margin changes the slack that the drift was measured
+on. Hold takes no such headroom, since every ps of hold margin at the tree
+stage takes in thousands of scan links (at 23 ps, 12,791 endpoints and
+13,521 buffers on run signoff-09's tree, against 6,787 and 8,532 at 18 ps).
+The worst endpoint is not the basis. It is a single path (251.1 ps at
+placement in run signoff-06), a margin costs repair on every endpoint of
+the stage, and the routed repair mends setup and hold again on its own
+extraction, which matches sign-off's.
 
-The placement setup margin has a part that is derived, not fitted. With
-ideal clocks, placement cannot see the latency that the tree later puts on
-a path that counts from a port budget: with the 5% late and 5% early clock
-derates, such a path loses 0.10 times the undrated insertion delay. At the
-planned 509 ps of ``clk`` at SS that is 51 ps. The fitted part is the
-largest 99th percentile less each run's own share (72 ps), plus 10%
-(79 ps), so the margin is 130 ps. The physical design guide (Stage margins,
-Port-path share at placement) gives the derivation. For your block, take
-0.10 times your planned undrated insertion delay and do not derate a
-latency figure that already carries the derates.
+A part of the placement drift follows from a figure known at placement,
+and the placement estimate carries it rather than the margin. With ideal
+clocks, placement cannot see the latency that the tree later puts on a
+path that counts from a port budget: with the 5% late and 5% early clock
+derates, such a path loses 0.10 times the undrated insertion delay. While
+the clocks are ideal (``at_mean_arrival`` gives no reference pin), the
+function constraints therefore add that share of the planned insertion
+delay to every setup port budget: 50.9 ps for the planned 509 ps of
+``clk`` at SS, 19.7 ps for 197 ps of ``hclk``. Once the tree is built, the
+budgets are the specification's again. Up to run signoff-10 the share was
+part of the margin instead (51 of 130 ps), and run signoff-10 drifted
+136.8 ps at the 99th percentile. Its placement database timed with the
+share in the estimate drifts 85.9 ps (run retimed-10, whose table replaces
+run signoff-10's in ``DRIFT_RUNS``). The physical design guide (Stage
+margins, Port-path share at placement) gives the derivation. For your
+block, put 0.10 times your planned undrated insertion delay into the port
+budgets while the clocks are ideal, and do not derate a latency figure that
+already carries the derates.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Side
-     - largest p99, runs -04 to -09
-     - Margin of runs -08 and -09
+     - largest p99, runs -04 to -09 and retimed-10
+     - Margin of run signoff-10
      - Margin
    * - place
      - setup
-     - 120.1 ps (run -09)
-     - 110 ps
+     - 120.1 ps (run -09, share in the margin)
      - 130 ps
+     - 130 ps (the floor of runs -09 and -10)
    * - place
      - hold
      - 52.5 ps (run -05)
@@ -441,23 +451,23 @@ latency figure that already carries the derates.
      - 53 ps
    * - cts
      - setup
-     - 52.7 ps (run -07)
-     - 53 ps
+     - 54.8 ps (run retimed-10, as in run -10)
      - 58 ps
+     - 61 ps
    * - cts
      - hold
      - 20.8 ps (run -09)
-     - 18 ps
+     - 21 ps
      - 21 ps
    * - grt
      - setup
      - 39.9 ps (run -07)
-     - 40 ps
+     - 44 ps
      - 44 ps
    * - grt
      - hold
      - 16.3 ps (run -09)
-     - 14 ps
+     - 17 ps
      - 17 ps
 
 ``flow/settings.tcl`` reads the margins from
@@ -468,7 +478,8 @@ estimate only. The tree stage repairs setup and hold to its margins. The
 global-route stage does the same and keeps 10 ps more hold at the SRAM
 inputs, set in that session as extra hold uncertainty on the macros' clock
 pins. ``make stage-drift`` fails when the 99th percentile of the run or of
-an earlier run in ``DRIFT_RUNS`` (by default runs signoff-04 to -09) lies
+an earlier run in ``DRIFT_RUNS`` (by default runs signoff-04 to -09 and
+retimed-10) lies
 above its margin, and when a session, table or figure is missing or can't
 be read. ``make stage-drift DRIFT_KEEP=runs/NAME`` keeps a run's endpoint
 table for later checks.

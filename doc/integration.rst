@@ -462,7 +462,12 @@ The Liberty model gives each input a setup and a hold requirement and each
 output a clock-to-output delay, all counted from the edge at the block's
 clock pin, so they contain the block's tree. A negative setup requirement
 means that the data may arrive after that edge. The model leaves out the
-port drivers (``set_drive 0``), so you add your own driver and wire.
+port drivers, so you add your own driver and wire. The model is written
+from the function constraints read without their ``set_driving_cell``,
+because OpenSTA keeps a driving cell over a later ``set_drive 0``, and
+``write_timing_model`` would count the clock port's driver into every arc
+(up to commit 4959d0f it did: 4.3 ps more clock-to-output at FF on run
+signoff-10's layout).
 ``scripts/views_check/liberty_ports.py`` reads the three models and prints
 the figures below, the worst requirement over the group's pins and both
 edges, and the clock-to-output range at 10 fF. The tables were printed from

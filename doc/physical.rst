@@ -1129,8 +1129,8 @@ fast corners. The drift of an endpoint is its stage slack less its
 sign-off slack.
 
 Each margin covers the 99th percentile (nearest rank) of that drift. A
-setup margin is the largest 99th percentile of runs signoff-04 to -09 plus
-10%, rounded up to a whole ps; the 10% is for the spread from one run to
+setup margin is the largest 99th percentile of runs signoff-04 to -09 and
+retimed-10 plus 10%, rounded up to a whole ps; the 10% is for the spread from one run to
 the next. A hold margin is the largest 99th percentile rounded up, without
 the 10%: at 23 ps the tree stage's hold repair on run signoff-09's tree took
 in 12,791 endpoints (6,787 at 18 ps), inserted 13,521 buffers (8,532) and
@@ -1159,22 +1159,35 @@ L is the undrated insertion delay: the derates act on it once, in the
 timing of each run, and are not applied again to a latency that already
 carries them. The planned L of ``clk`` at SS is 509 ps (Clock plan,
 insertion delay, from run tree-01 and 508.9 ps at global route in run
-signoff-09), so the port-path share is 0.10 x 509 = 50.9 ps, and the
-placement setup margin takes 51 ps of it as derived, not fitted.
+signoff-09), so the port-path share is 0.10 x 509 = 50.9 ps.
+
+Up to run signoff-10 the placement setup margin took that share (51 of
+130 ps). From commit 4959d0f the placement estimate carries it instead:
+while the clocks are ideal, ``at_mean_arrival`` returns no reference pin,
+and the function constraints then add the share to every setup port
+budget (50.9 ps on ``clk``, and 19.7 ps on ``hclk`` from its 196.5 ps at
+global route in run signoff-10). Placement then repairs the port paths for
+the share, and only there, where a margin would have asked it of every
+endpoint. With the tree built, the budgets are the specification's.
 
 In runs signoff-07 to -10 the endpoints at the placement setup percentile
 are the write-back registers behind ``m_axi_wready``, which are port paths.
 In runs -04 to -06 the same registers stand among the six that drifted
 most, beside ``u_axi_read.ar_ready_reg`` and, as the single worst in runs
 -05 and -06, the horizontal filter's clock gate, which is not a port path.
-The fitted part is therefore the 99th percentile less each run's own share.
-Run signoff-08 (L = 486.8 ps at global route, share 48.7 ps) leaves
-68.5 ps, and run signoff-09 (share 50.9 ps) 69.2 ps. The databases of runs
-signoff-04 to -07 are gone and their L was not measured. Run signoff-07's
-largest p99 (109.7 ps) leaves at most 72 ps for any L above 377 ps, and
-its macro tree taps lay at 414 to 423 ps (its macro clock report), so the
-fitted part is taken as 72 ps, and 79 ps with the 10%. The placement setup
-margin is 51 + 79 = 130 ps.
+On run signoff-10's layout the worst of them, ``m_axi_wdata[89]_reg``,
+drifted 139.0 ps (164.1 ps at placement, 25.0 ps at sign-off). Its sign-off
+path at SS launches from the port reference register at 517.6 ps
+(late-derated) and captures at 454.1 ps (early-derated): 63.5 ps of clock,
+of which 48.6 ps is the share at these two arrivals and 14.9 ps the
+reference register's later arrival. A further 69.7 ps at SS is three hold
+buffers that the tree and global-route stages put on the input's stem,
+ahead of the input buffer, for the short paths from ``m_axi_wready`` at
+FF; placement does not see them. Timed with the share in the estimate,
+that layout's placement setup drift is 85.9 ps at the 99th percentile
+(run retimed-10), within the 130 ps margin with 44 ps to spare. The margin
+is not lowered to the fitted 95 ps (86 ps plus 10%), because a smaller
+margin changes the slack that the drift was measured on.
 
 .. list-table::
    :header-rows: 1
@@ -1187,6 +1200,7 @@ margin is 51 + 79 = 130 ps.
      - p99, -07
      - p99, -08
      - p99, -09
+     - p99, retimed-10
      - Margin
    * - place
      - setup
@@ -1196,7 +1210,8 @@ margin is 51 + 79 = 130 ps.
      - 109.7 ps
      - 117.2 ps
      - 120.1 ps
-     - 130 ps (51 derived, 79 fitted)
+     - 85.9 ps
+     - 130 ps (share in the estimate; fitted 95 ps, floor 130 ps)
    * - place
      - hold
      - 48.3 ps
@@ -1205,6 +1220,7 @@ margin is 51 + 79 = 130 ps.
      - 35.3 ps
      - 33.9 ps
      - 29.7 ps
+     - 32.5 ps
      - 53 ps
    * - cts
      - setup
@@ -1214,7 +1230,8 @@ margin is 51 + 79 = 130 ps.
      - 52.7 ps
      - 51.2 ps
      - 50.7 ps
-     - 58 ps
+     - 54.8 ps
+     - 61 ps
    * - cts
      - hold
      - 15.3 ps
@@ -1223,6 +1240,7 @@ margin is 51 + 79 = 130 ps.
      - 12.3 ps
      - 16.0 ps
      - 20.8 ps
+     - 9.4 ps
      - 21 ps
    * - grt
      - setup
@@ -1232,6 +1250,7 @@ margin is 51 + 79 = 130 ps.
      - 39.9 ps
      - 37.0 ps
      - 21.2 ps
+     - 25.8 ps
      - 44 ps
    * - grt
      - hold
@@ -1241,11 +1260,13 @@ margin is 51 + 79 = 130 ps.
      - 10.6 ps
      - 9.5 ps
      - 16.3 ps
+     - 14.3 ps
      - 17 ps
 
 The figures are from the ``stage_drift.rpt`` of each run (runs signoff-08
 and -09 in their run folders), and the endpoint tables that the check reads
-for the earlier runs are kept in ``runs/signoff-04`` to ``runs/signoff-09``.
+for the earlier runs are kept in ``runs/signoff-04`` to ``runs/signoff-10``
+and ``runs/retimed-10``.
 
 Run signoff-07 was built with the margins of runs signoff-04 to -06 (87, 23
 and 5 ps of setup) and drifted beyond them on setup at every stage (127,
@@ -1282,10 +1303,14 @@ them at every stage and side but placement setup, where its p99 drift read
 ``m_axi_wdata[89]_reg`` by 139.0 ps). Those endpoints' placement slack
 stayed near run signoff-09's (164.1 against 167.0 ps for the worst) while
 their sign-off slack fell (25.0 against 44.8 ps), and the median drift of
-the 500 rose from 87.8 to 109.3 ps; the derived share accounts for 51 ps of
-it at the run's insertion delay (507.5 ps at global route), and the rest was
-not analysed. Its hold drift (32.5, 9.4 and 14.3 ps) and tree and
-global-route setup drift (54.8 and 25.8 ps) lay within the margins.
+the 500 rose from 87.8 to 109.3 ps. The path of the worst (Port-path share
+at placement) shows why: 48.6 ps of share, 14.9 ps of later arrival at the
+reference register and 69.7 ps of hold buffers on the input's stem that
+placement does not see. Its hold drift (32.5, 9.4 and 14.3 ps) and tree and
+global-route setup drift (54.8 and 25.8 ps) lay within the margins. Timed
+again with the share in the placement estimate (run retimed-10), its
+placement setup drift is 85.9 ps, and that table and run signoff-10's tree
+drift set the present margins.
 
 The margins have changed with the runs:
 
@@ -1312,6 +1337,10 @@ The margins have changed with the runs:
      - 130, 58 and 44 ps
      - 53, 21 and 17 ps (27 ps at the SRAM inputs)
      - p99 endpoint drift of signoff-04 to -09, plus 10% on setup, and the derived port-path share at placement
+   * - from commit 4959d0f
+     - 130, 61 and 44 ps, the port-path share in the placement estimate
+     - 53, 21 and 17 ps (27 ps at the SRAM inputs)
+     - p99 endpoint drift of signoff-04 to -09 and retimed-10, plus 10% on setup, never below the margin repaired to
 
 Worst slack against worst slack hides the endpoints that drift further. In
 run signoff-05 the outputs ``m_axi_wvalid`` and ``m_axi_rready``, on paths
