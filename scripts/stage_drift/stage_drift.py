@@ -4,6 +4,7 @@
 import argparse
 import concurrent.futures
 import csv
+import re
 import json
 import math
 import os
@@ -22,6 +23,7 @@ PERCENTILES = [50, 90, 95, 99, 100]
 # fraction of a ps. On runs signoff-04 to -06 the worst slacks agreed with
 # the stage summaries within 0.7 ps.
 SUMMARY_TOLERANCE_PS = 1.0
+COPY_PATTERN = re.compile(r"^(.*)_column\d+(/[^/]+)$")
 KEPT_TABLE = "stage_endpoints.tsv"
 
 
@@ -165,6 +167,7 @@ class Run:
         self.name = name
         self.rows = {side: [] for side in SIDES}
         self.missing = {}
+        self.copied = {}
 
     @classmethod
     def measured(cls, name, signoff, stages, counts):
@@ -174,7 +177,17 @@ class Run:
             for endpoint, slack in ordered[:counts[side]]:
                 at_stages = {stage: stages[stage][key].get(endpoint) for stage in STAGES}
                 for stage, value in at_stages.items():
-                    if value is None:
+                    if value is not None:
+                        continue
+                    # The tree stage copies each clock gate into the columns of the
+                    # clock trunk (flow/clock_trunk.tcl, GATE_columnN), so a copy's pin
+                    # has no endpoint at placement. Its enable is the original gate's
+                    # net, so the original's pin stands in, and the report lists it.
+                    original = COPY_PATTERN.sub(r"\1\2", endpoint)
+                    if original != endpoint and stages[stage][key].get(original) is not None:
+                        at_stages[stage] = stages[stage][key][original]
+                        run.copied.setdefault((stage, side), []).append((endpoint, original))
+                    else:
                         run.missing.setdefault((stage, side), []).append(endpoint)
                 run.rows[side].append((endpoint, slack, at_stages))
         return run
@@ -339,6 +352,14 @@ def main():
                 cells.append(f"{worst:>9.1f}{stated:>9.1f}")
             lines.append(f"  {stage:<8}" + "".join(cells))
         lines.append("")
+
+        # Pins of clock gate copies that a stage timed as the gate they were copied from
+        if current.copied:
+            lines.append("Endpoints timed at a stage as the clock gate that the tree stage copied them from")
+            for (stage, side), pairs in sorted(current.copied.items()):
+                for endpoint, original in pairs:
+                    lines.append(f"  {stage} {side}: {endpoint} as {original}")
+            lines.append("")
 
         # Endpoints that a stage did not time
         for (stage, side), endpoints in sorted(current.missing.items()):

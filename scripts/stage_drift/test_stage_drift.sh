@@ -87,6 +87,12 @@ cp -r "$work/final" "$work/garbled"
 echo "max	slow	setup	fast	u_core.setup_reg[3]/D" >> "$work/garbled/endpoints/grt.tsv"
 cp -r "$work/final" "$work/untimed"
 grep -v 'setup_reg\[7\]' "$work/final/endpoints/place.tsv" > "$work/untimed/endpoints/place.tsv"
+# A clock gate copy that the tree stage made: its pin has no placement endpoint,
+# and the original gate's pin stands in; without the original it is untimed
+cp -r "$work/final" "$work/copied"
+find "$work/copied" -type f ! -path "*/endpoints/place.tsv" -exec sed -i 's/setup_reg\[7\]\//setup_reg[7]_column3\//' {} +
+cp -r "$work/copied" "$work/copied_orphan"
+grep -v 'setup_reg\[7\]' "$work/copied/endpoints/place.tsv" > "$work/copied_orphan/endpoints/place.tsv"
 cp -r "$work/final" "$work/stale"
 sed -i 's/^hold_ps .*/hold_ps 3.5/' "$work/stale/reports/grt_summary.txt"
 cp -r "$work/final" "$work/unstated"
@@ -145,6 +151,8 @@ expect "sign-off worst not stated" 1 "^FAIL cannot run: .*SS/sta.tsv states no w
 expect "sign-off report missing" 1 "^FAIL cannot run: .*report.json is missing" "$work/final" "$work/good.csv" --signoff "$work/none/report.json" --timing "$work/final/timing/func"
 expect "unparsed stage line" 1 "^FAIL cannot run: .*grt.tsv:[0-9]*: cannot parse" "$work/garbled" "$work/good.csv"
 expect "endpoint not timed at a stage" 1 "^FAIL place setup: 1 of the judged endpoints are not timed at the stage, first u_core.setup_reg\[7\]/D" "$work/untimed" "$work/good.csv"
+expect "gate copy timed as its original" 0 "^  place setup: u_core.setup_reg\[7\]_column3/D as u_core.setup_reg\[7\]/D" "$work/copied" "$work/good.csv"
+expect "gate copy without its original" 1 "^FAIL place setup: 1 of the judged endpoints are not timed at the stage, first u_core.setup_reg\[7\]_column3/D" "$work/copied_orphan" "$work/good.csv"
 expect "session unlike the stage" 1 "^FAIL grt hold: the session's worst slack 1.0 ps is not the stage's 3.5 ps" "$work/stale" "$work/good.csv"
 rm -rf "$work/measured"
 expect "sessions write the tables" 0 "^stage_drift: PASS" "$work/final" "$work/good.csv" --measure --endpoints "$work/measured" \
