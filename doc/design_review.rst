@@ -8,10 +8,11 @@ the outline correction made after run signoff-06. DR16 to DR20 are the
 review of the clock structure for the outline, the last mutant and the stage
 margins, held before their scripts were written, and DR21 to DR23 record the
 layer RC, split extraction and hand-off view faults found on run
-signoff-08. The last column names the
+signoff-08. DR24 and DR25 record the placement drift of the port paths
+found on run signoff-10 and the port driver in the hand-off timing models. The last column names the
 test or run that covers the case and its outcome on the present design. The
-bench runs named there are those of run signoff-10, the release 1.1 build
-(sign-off's bench check, 16 of 16 items passed at commit 69e3e44, whose RTL
+bench runs named there are those of run signoff-11, the release 1.1 build
+(sign-off's bench check, 16 of 16 items passed at commit 56f870d, whose RTL
 is that of the freeze, commit 30d146a), and the Murphi models were run with
 ``make model`` at commit 0223ba5, with the same RTL.
 
@@ -285,3 +286,29 @@ is that of the freeze, commit 30d146a), and the Murphi models were run with
        stitch's chains on run signoff-08's placement are byte-identical to
        the previous script's; views from run signoff-10's final database pass
        the read-back at SS, TT and FF (0 misses)
+   * - DR24
+     - With ideal clocks, placement saw none of the 0.10 of the insertion
+       delay that the clock derates take from a path between a register and
+       a port budget, so the write-back registers behind ``m_axi_wready``
+       drifted 136.8 ps from placement to sign-off in run signoff-10,
+       beyond the 130 ps margin that carried that share.
+     - medium
+     - While the clocks are ideal, the function constraints add 0.10 of
+       the planned insertion delay to every setup port budget (Physical
+       design guide, Port-path share at placement); the margins stay.
+     - run retimed-10 (run signoff-10's placement timed with the share:
+       p99 85.9 ps); run signoff-11: stage margins covered at every stage
+       (placement setup p99 87.1 ps against 130 ps), sign-off setup
+       +40.8 ps
+   * - DR25
+     - ``write_timing_model`` counted the clock port's driving cell into
+       every arc of the hand-off timing models: OpenSTA keeps a driving
+       cell over a later ``set_drive 0``, so ``clk (in)`` took 10.0 ps at
+       FF with it as without, which a top adds again with its own driver
+       and which hides hold misses at the top.
+     - medium
+     - ``flow/views.tcl`` reads the constraints with ``set_driving_cell``
+       left out and stops if there was none to leave out.
+     - on run signoff-10's layout the FF model's clock-to-output of
+       ``m_axi_awvalid`` fell from 494.6 to 490.3 ps; run signoff-11:
+       views read back at SS, TT and FF (0 misses)

@@ -490,13 +490,16 @@ Known limits
 Runs of the committed flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run signoff-08 is the release build of the flow as it is handed on. It ran
-from a clean checkout with the margins from runs signoff-04 to -07 and the
-present views, and ended at SIGNOFF OPEN (mutants open). Its own checks left
-three known limits open: the clock tree slew inside the tree, M7's layer RC
-and the setup margin at placement (README, Open items). Its routed repair
-found nothing to mend, so the repair's buffering and incremental routing
-have run only on a copy of run signoff-07's build (run eco-02).
+Run signoff-11 is the release build of the flow as it is handed on. It ran
+from a clean checkout at commit 56f870d, with the margins from runs
+signoff-04 to -09 and retimed-10, the port-path share in the placement
+estimate and the present views, and ended at SIGNOFF OPEN (mutants open,
+under a ``tool:`` row). Its own checks passed, the stage-margin check once
+run again with the check of commit 390dd2a, which times a tree-stage clock
+gate copy at placement as its original. Its routed repair found nothing to
+mend, as in runs signoff-08 and -10, so the repair's buffering and
+incremental routing have run only on a copy of run signoff-07's build (run
+eco-02) and in run signoff-09.
 
 Detailed routing memory
 ~~~~~~~~~~~~~~~~~~~~~~~

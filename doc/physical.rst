@@ -1312,6 +1312,18 @@ again with the share in the placement estimate (run retimed-10), its
 placement setup drift is 85.9 ps, and that table and run signoff-10's tree
 drift set the present margins.
 
+Run signoff-11, the first built with the share in the placement estimate,
+stayed within every margin: setup 87.1, 38.4 and 17.8 ps and hold 32.9, 6.9
+and 11.0 ps at place, cts and grt against 130, 61 and 44 ps and 53, 21 and
+17 ps. Its sign-off setup slack rose from +19.4 to +40.8 ps, and the
+write-back registers behind ``m_axi_wready`` read 43.8 ps and more where
+run signoff-10's worst of them read 25.0 ps. One judged endpoint, the
+enable of a clock gate copy that the tree stage makes
+(``u_fetch.u_clock_gate.u_icg_column6/ENA``), had no placement endpoint,
+and the check now times such a pin at the gate it was copied from; it
+drifted 136.4 ps, a gating check against an ideal clock, beyond the
+percentile.
+
 The margins have changed with the runs:
 
 .. list-table::
@@ -1337,7 +1349,7 @@ The margins have changed with the runs:
      - 130, 58 and 44 ps
      - 53, 21 and 17 ps (27 ps at the SRAM inputs)
      - p99 endpoint drift of signoff-04 to -09, plus 10% on setup, and the derived port-path share at placement
-   * - from commit 4959d0f
+   * - signoff-11, from commit 4959d0f
      - 130, 61 and 44 ps, the port-path share in the placement estimate
      - 53, 21 and 17 ps (27 ps at the SRAM inputs)
      - p99 endpoint drift of signoff-04 to -09 and retimed-10, plus 10% on setup, never below the margin repaired to

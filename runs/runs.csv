@@ -60,3 +60,8 @@ signoff-10,2026-12-28,69e3e44,cts,31.4,0.0,-17.1,-,-,16252.4,123604
 signoff-10,2026-12-28,69e3e44,grt,24.9,0.0,8.2,0,-,16326.6,124584
 signoff-10,2026-12-28,69e3e44,route,20.7,0.0,5.0,-,0,16326.6,124584
 signoff-10,2026-12-28,69e3e44,final,20.7,0.0,5.0,-,0,16326.6,124584
+signoff-11,2026-12-28,56f870d,place,-50.9,-50.9,-17.1,-,-,15066.2,109961
+signoff-11,2026-12-28,56f870d,cts,20.7,0.0,-10.9,-,-,16259.8,123641
+signoff-11,2026-12-28,56f870d,grt,43.8,0.0,16.0,0,-,16344.5,124773
+signoff-11,2026-12-28,56f870d,route,40.8,0.0,5.2,-,0,16344.5,124773
+signoff-11,2026-12-28,56f870d,final,40.8,0.0,5.2,-,0,16344.5,124773
