@@ -471,7 +471,10 @@ signoff-10's layout).
 ``scripts/views_check/liberty_ports.py`` reads the three models and prints
 the figures below, the worst requirement over the group's pins and both
 edges, and the clock-to-output range at 10 fF. The tables were printed from
-the views of run signoff-08 (``runs/signoff-08/liberty_ports.txt``)::
+the views of run signoff-08 (``runs/signoff-08/liberty_ports.txt``). The
+models of run signoff-11 were written without the port drivers, and its
+figures are in ``runs/signoff-11/liberty_ports.txt``; the tables below were
+not rewritten from them::
 
     python3 scripts/views_check/liberty_ports.py --views build/mipgen/views --rst
 

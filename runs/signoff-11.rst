@@ -73,7 +73,11 @@ Sign-off
 --------
 
 ``make signoff`` at commit 56f870d: SIGNOFF OPEN, 26 checks passed, open:
-mutants (``signoff_verdicts.txt``). The rtl check passed 7 of 7, so the
+mutants (``signoff_verdicts.txt``). ``signoff run signoff/mipgen.toml
+--release`` on the same build at commit 390dd2a, with its own ``--out``:
+SIGNOFF FAIL, 27 checks passed (the comparison with ``runs/signoff.csv``,
+19 of 19, included), mutants failed as an open item does at a release
+(``release_verdicts.txt``). The rtl check passed 7 of 7, so the
 two ``tool:`` rows for it had nothing under them and were removed at
 commit 390dd2a. A probe on run signoff-10's build showed why the check
 failed there: its pairing of the clock gate copies that clock SRAMs is a

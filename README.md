@@ -9,65 +9,66 @@ even sizes with a box and odd sizes with three-tap polyphase weights, and
 keeps levels of 32x32 and smaller on chip in a tail buffer. It is built in
 ASAP7 at 1.06 GHz as one flat block with twelve SRAM macros.
 
-![Layout before fill, run signoff-10](runs/signoff-10.png)
+![Layout before fill, run signoff-11](runs/signoff-11.png)
 
 This is **release 1.1** of the block and of its flow. The block is **not
-signed off**. Run signoff-10, the release build, gave SIGNOFF FAIL: 25
-checks passed, the mutants stayed open (25 of 30 caught against a bar of
-26), and the rtl check failed to pair 184 registers of a final netlist that
-its own equiv check proves equal, register by register, to a synthesized
-netlist byte-identical to run signoff-09's, whose final netlist passed rtl.
-Both items stand in `signoff/pending` with reasons that start with `tool:`,
-and the own check `make rtl-chain` stands in for the rtl check. The release
-run on the same build (`signoff run --release`) gave SIGNOFF FAIL with 26
-checks passed, since at a release an open item fails
-(`runs/signoff-10/release_verdicts.txt`). Timing, hold, clock slew at the
+signed off**. Run signoff-11, the release build, gave SIGNOFF OPEN: 26
+checks passed, and only the mutants stayed open (25 of 30 caught against a
+bar of 26), under a pending row whose reason starts with `tool:`, because
+sign-off's set-aside analysis of the two survivors that its rule covers
+stops under a CPU limit. The release run on the same build (`signoff run
+--release`) gave SIGNOFF FAIL with 27 checks passed, the comparison
+with `runs/signoff.csv` included, since at a release an open item fails
+(`runs/signoff-11/release_verdicts.txt`). Timing, hold, clock slew at the
 register clock pins, port skew, slew and load, IR drop, DRC, LVS, routing,
-coverage, equivalence to the synthesized netlist and gate-level simulation
-pass. Of the project's own checks, the floorplan, scan shift, four-state
-reset, clock tree slew at every pin, RC correlation, views read-back and
-equivalence chain pass, and the stage margin at placement setup fails. The
-open items are below, in `runs/signoff-10.rst` and in `signoff/pending`.
+coverage, equivalence to the RTL and to the synthesized netlist and
+gate-level simulation pass. The project's own checks (floorplan, scan
+shift, four-state reset, clock tree slew at every pin, RC correlation,
+views read-back and stage margins) pass; the stage-margin check passed
+only when run again with the check of commit 390dd2a on the run's own
+tables, since in the run it stopped on a tree-stage clock gate copy that
+has no placement endpoint (`runs/signoff-11.rst`). The open items are
+below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from run signoff-10: `SIGNOFF_RECORD=1 make signoff` on a
-clean clone with an empty build folder at commit 69e3e44 (15:06 to 18:07 on
-2026-12-28, one pass). The RTL is that of the freeze (commit 30d146a). The
-commits after 69e3e44 change documents, run records, `signoff/pending`, CI
-and the own check `scripts/rtl_chain` only, which no stage or check of the
-run reads; `make rtl-chain` and the release run ran on the same build at
-commit d7ac82e.
+Figures come from run signoff-11: `SIGNOFF_RECORD=1 make signoff` on a
+clean clone with an empty build folder at commit 56f870d (20:37 to 23:31
+on 2026-12-28, one pass). The RTL is that of the freeze (commit 30d146a).
+The commits after 56f870d change the stage-drift check, `signoff/pending`,
+`DRIFT_RUNS`, documents and run records, which no stage of the run and no
+check of sign-off reads; the stage-drift check and the release run ran on
+the same build at commit 390dd2a.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL at 69e3e44: 25 checks pass; rtl fails (registers, macros: a pairing failure), mutants open. SIGNOFF OPEN at d7ac82e with the `tool:` rows for rtl: 26 pass, mutants and rtl open (`runs/signoff-10/signoff_verdicts_d7ac82e.txt`) | signoff-10 |
-| Release verdict (`--release`) | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, the comparison with `runs/signoff.csv` included; mutants and rtl fail, as open items do at a release | signoff-10 |
-| Core clock at SS 0.63 V 100 C, 5% OCV, 28 ps | 943 ps | worst setup slack +19.4 ps | signoff-10 |
-| Hold, every corner and mode | 0 ps or better | +5.0 ps (FF) | signoff-10 |
-| Clock slew at register clock pins, TT | 60 ps | 36.6 ps | signoff-10 |
-| Port registers near the mean clock arrival | 47.15 ps | 17.6 ps (`clk`, SS) | signoff-10 |
-| Slew at every pin | 320 ps | 268 ps (SS) | signoff-10 |
-| Static IR drop | 2.5% | 2.02% | signoff-10 |
-| DRC (the flow's KLayout deck) | no new rule broken | pass | signoff-10 |
-| Routing and LVS | no open, short or marker | pass; the router left no marker | signoff-10 |
-| Equivalence to the RTL | every register, output and macro input | sign-off's rtl check fails to pair 184 registers (`tool:`); its equiv check passes 14,779 registers, 892 macro inputs and 425 outputs against the synthesized netlist, and `make rtl-chain` passes | signoff-10 |
-| Source texels per clock per lane | 1.9 or more | 2.013 at one lane | signoff-10 bench |
-| Write response to dependent read | 5 cycles or fewer | 3 cycles in every run | signoff-10 bench |
-| Coverage, lines and branches | 90% | 99.2% and 98.8% | signoff-10 |
-| Mutants, all and control | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 | signoff-10 |
-| Outline, a 4:1 die | 41,225 to 41,226 um2 | die 406.08 x 101.52 um (41,225 um2), core 401.76 x 97.2 um | signoff-10 |
-| Starting utilization | 52% | 51.6% at the floorplan, 56.4% routed | signoff-10 |
-| Cells, planned about 105,000 synthesized | 1.5 times that at synthesis | 104,782 synthesized, 124,584 routed (without fill and taps), at one lane | signoff-10 |
-| SLVT share | 35% or less | 1.3% | signoff-10 |
-| Power at the workload | | 89.6 mW | signoff-10 |
-| Scan shift through all 8 chains | every bit | pass: 14,771 flops, no wrong or unknown bit | signoff-10 |
-| Four-state reset simulation | no control output unknown | pass | signoff-10 |
-| Hand-off views read back, SS, TT and FF | outline, pin edges, arcs, both mode SDCs | pass, 0 misses | signoff-10 |
-| Clock tree slew at every pin, each mode and corner | 60 ps | pass: 57.2 ps at SS, 56.6 ps at FF (leaf buffer inputs), registers 41.0 ps (SS) | signoff-10 |
-| RC correlation, total capacitance M2 to M7 | within 5% | pass: within 3.5% (M7 -3.5% on 1,278 um, from the global route's own neighbour share) | signoff-10 |
-| RC correlation, global-route slack | 95% of 500 endpoints within 25 ps | pass: 100% within 25 ps | signoff-10 |
-| Stage margins cover the endpoint drift to sign-off | p99 within the margin | fails at placement setup: 136.8 ps against 130 ps; tree and global-route setup (54.8 and 25.8 ps against 58 and 44 ps) and every hold drift covered | signoff-10 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, mutants open under a `tool:` row (`runs/signoff-11/signoff_verdicts.txt`) | signoff-11 |
+| Release verdict (`--release`) | SIGNOFF PASS | SIGNOFF FAIL at 390dd2a: 27 checks pass, the comparison with `runs/signoff.csv` included; mutants fail, as an open item does at a release | signoff-11 |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 28 ps | 943 ps | worst setup slack +40.8 ps | signoff-11 |
+| Hold, every corner and mode | 0 ps or better | +5.2 ps (FF) | signoff-11 |
+| Clock slew at register clock pins, TT | 60 ps | 35.2 ps | signoff-11 |
+| Port registers near the mean clock arrival | 47.15 ps | 16.4 ps (`clk`, SS) | signoff-11 |
+| Slew at every pin | 320 ps | 276 ps (SS) | signoff-11 |
+| Static IR drop | 2.5% | 1.97% | signoff-11 |
+| DRC (the flow's KLayout deck) | no new rule broken | pass | signoff-11 |
+| Routing and LVS | no open, short or marker | pass; the router left no marker | signoff-11 |
+| Equivalence to the RTL | every register, output and macro input | pass: sign-off's rtl check, 7 of 7 items, and its equiv check against the synthesized netlist | signoff-11 |
+| Source texels per clock per lane | 1.9 or more | 2.013 at one lane | signoff-11 bench |
+| Write response to dependent read | 5 cycles or fewer | 3 cycles in every run | signoff-11 bench |
+| Coverage, lines and branches | 90% | 99.2% and 98.8% | signoff-11 |
+| Mutants, all and control | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 | signoff-11 |
+| Outline, a 4:1 die | 41,225 to 41,226 um2 | die 406.08 x 101.52 um (41,225 um2), core 401.76 x 97.2 um | signoff-11 |
+| Starting utilization | 52% | 51.6% at the floorplan, 56.8% routed (sign-off's figure) | signoff-11 |
+| Cells, planned about 105,000 synthesized | 1.5 times that at synthesis | 104,782 synthesized, 124,773 routed (without fill and taps), at one lane | signoff-11 |
+| SLVT share | 35% or less | 1.4% | signoff-11 |
+| Power at the workload | | 89.6 mW | signoff-11 |
+| Scan shift through all 8 chains | every bit | pass: 14,771 flops, no wrong or unknown bit | signoff-11 |
+| Four-state reset simulation | no control output unknown | pass | signoff-11 |
+| Hand-off views read back, SS, TT and FF | outline, pin edges, arcs, both mode SDCs | pass, 0 misses | signoff-11 |
+| Clock tree slew at every pin, each mode and corner | 60 ps | pass: 57.1 ps at SS, 56.4 ps at FF (leaf buffer inputs), registers 42.2 ps (SS) | signoff-11 |
+| RC correlation, total capacitance M2 to M7 | within 5% | pass: within 2.2% (M7 +0.5% on 1,099 um, from the global route's own neighbour share) | signoff-11 |
+| RC correlation, global-route slack | 95% of 500 endpoints within 25 ps | pass: 99.0% within 25 ps | signoff-11 |
+| Stage margins cover the endpoint drift to sign-off | p99 within the margin | pass with the check of commit 390dd2a on the run's tables: setup 87.1, 38.4 and 17.8 ps against 130, 61 and 44 ps, hold 32.9, 6.9 and 11.0 ps against 53, 21 and 17 ps; in the run the check stopped on one gate copy untimed at placement | signoff-11 |
 
 RTL freeze is declared at commit 30d146a (see `runs/rtl-freeze.rst`): 104,794
 synthesized cells of 13,356 um2, a die of 406.08 x 101.52 um (41,225 um2)
@@ -119,15 +120,6 @@ The test command that CI runs is `make ci`.
 Each open sign-off item and failed own check stands in `signoff/pending`
 with its figure, cause and attempts. In short:
 
-- Sign-off's rtl check (run signoff-10) finds no partner for 17 RTL and 184
-  netlist registers, among them `u_axi_read.beat_count` under the same name
-  on both sides and four clock gate copies that it takes for registers, and
-  so reports 414 next states and the clock inputs of 9 macros as different.
-  The same run's equiv check proves the final netlist equal to the
-  synthesized netlist, which is byte-identical to run signoff-09's, whose
-  final netlist passed rtl. Its cause was not found; the rows start with
-  `tool:`, and `make rtl-chain` stands in. The stand-in holds only while
-  the synthesized netlist equals run signoff-09's.
 - Mutants: 25 of 30 caught against a bar of 26 (control 18 of 20). The
   survivors 0 and 24 change only the NaN encoding that the filter's
   canonical NaN makes equal, 13 a weight load where the one lane subtracts
@@ -136,27 +128,34 @@ with its figure, cause and attempts. In short:
   design can reload at the same edge, so no rule at the pins tells the two
   apart (run mutant-16). Sign-off's set-aside rule covers 16 and 23, but
   its analysis stops under a CPU limit of 26 s at patience 3 and 8, and
-  again with signoff 1.6d in runs signoff-09 and -10, so the pending row's
+  again with signoff 1.6d in runs signoff-09, -10 and -11, so the pending row's
   reason starts with `tool:`.
-- Stage margins: the placement setup drift of the write-back registers
-  behind `m_axi_wready` (p99 136.8 ps in run signoff-10) exceeds the
-  margin of 130 ps, which was set from runs signoff-04 to -09 (physical
-  design guide, Stage margins). 51 ps of it is the derived port-path share
-  that placement's ideal clocks can't see. The rest rose from run
-  signoff-09 as these endpoints' sign-off slack fell, and was not analysed.
-  A placement estimate that carries the planned latency on port paths was
-  not tried.
+- Sign-off's rtl check failed on run signoff-10's build and passed on run
+  signoff-11's. Its pairing of the clock gate copies that clock SRAMs is a
+  seeded random search: on run signoff-10's netlist it passed with
+  `--seed 1` and failed with the default seed, with no structural
+  difference from run signoff-09's that explains it. A later layout can
+  fail it again at the default seed; `make rtl-chain` is kept as the
+  stand-in for that case.
+- Stage margins: the placement estimate carries the port-path share from
+  commit 4959d0f, and the margins cover run signoff-11 (physical design
+  guide, Stage margins). The check judges only the 500 worst endpoints at
+  sign-off; a tree-stage gate copy is timed at placement as its original.
+  In run signoff-11 the placement stage ended at -50.9 ps on one path, a
+  scan input to its chain's first flop over an unbuffered 73 fF net, which
+  the tree stage repairs; why placement's repair leaves that net unbuffered
+  was not analysed.
 - The tree stage's hold repair stops with RSZ-0064 at the tail buffer's SRAM
   inputs at a hold margin of 21 ps (18 ps did not), and global route
   repairs them (runs margins-01 and signoff-10). Hold margins carry no
   headroom beyond the largest p99 drift.
 - The routed repair's full reroute (taken when an incremental route stops
   with DRT-1231) left 245 spacing markers of the tree's non-default rule
-  against the rails in run signoff-09, which no check judges; run
-  signoff-10 did not take that branch.
+  against the rails in run signoff-09, which no check judges; runs
+  signoff-10 and -11 did not take that branch.
 - M7's value follows the global route's neighbour share, with a scale
   fitted on one run (signoff-07) and judged on runs -08 (-2.5%), -09
-  (-0.3%) and -10 (-3.5%).
+  (-0.3%), -10 (-3.5%) and -11 (+0.5%).
 - Views: the Liberty models are in function mode only. They now carry
   `pg_pin` groups and port limits, and each view has a make rule of its
   own. Each view SDC counts the port budgets from one register clock pin
