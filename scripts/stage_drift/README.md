@@ -40,6 +40,13 @@ A stage's drift figure is a percentile over its 500 endpoints, taken by
 nearest rank: the smallest drift that at least that share of the
 endpoints have at or below it.
 
+The tree stage copies each clock gate into the columns of the clock trunk
+(`flow/clock_trunk.tcl`, named `GATE_columnN`), so a judged pin of such a
+copy has no endpoint at placement. Its enable is the original gate's net,
+so the check takes the original gate's pin at that stage and lists the pair
+in the report. A judged endpoint that is missing at a stage for any other
+reason, a copy without its original among them, fails the check.
+
 ## Margins and the rule
 
 Each margin covers the 99th percentile of endpoint drift. The margin is the
