@@ -25,6 +25,11 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Standard-cell area of release 1.2, with hold buffering cut at its causes
+[[goal]]
+figure = "cell_area_um2"
+max = 15900
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

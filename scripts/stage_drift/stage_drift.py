@@ -25,6 +25,11 @@ PERCENTILES = [50, 90, 95, 99, 100]
 SUMMARY_TOLERANCE_PS = 1.0
 COPY_PATTERN = re.compile(r"^(.*)_column\d+(/[^/]+)$")
 KEPT_TABLE = "stage_endpoints.tsv"
+KEPT_MARGINS = "stage_margins.csv"
+# Stages whose own repair works to a hold margin. An endpoint that such a
+# repair left below the margin of its run shows no drift, or a negative one,
+# so hold drift there counts only endpoints at or above that margin.
+HOLD_REPAIR_STAGES = {"cts", "grt"}
 
 
 class CannotRun(Exception):
@@ -165,6 +170,7 @@ class Run:
 
     def __init__(self, name):
         self.name = name
+        self.repaired = {}
         self.rows = {side: [] for side in SIDES}
         self.missing = {}
         self.copied = {}
@@ -198,6 +204,7 @@ class Run:
         if not path.is_file():
             raise CannotRun(f"run {Path(folder).name}: {path} is missing")
         run = cls(Path(folder).name)
+        run.repaired = read_repair_margins(Path(folder) / KEPT_MARGINS)
         lines = [line for line in path.read_text().splitlines() if not line.startswith("#")]
         for row in csv.DictReader(lines, delimiter="\t"):
             try:
@@ -214,10 +221,28 @@ class Run:
                 raise CannotRun(f"{path} holds no {side} endpoint")
         return run
 
-    def drifts(self, stage, side):
+    def drifts(self, stage, side, floor=None):
         """Stage slack less sign-off slack for each endpoint: what the stage promised and sign-off did not see."""
         return [(at_stages[stage] - slack, endpoint, slack, at_stages[stage])
-                for endpoint, slack, at_stages in self.rows[side] if at_stages[stage] is not None]
+                for endpoint, slack, at_stages in self.rows[side]
+                if at_stages[stage] is not None and (floor is None or at_stages[stage] >= floor)]
+
+    def short(self, stage, side, floor):
+        """Endpoints that the stage left below the floor."""
+        return [endpoint for endpoint, slack, at_stages in self.rows[side]
+                if floor is not None and at_stages[stage] is not None and at_stages[stage] < floor]
+
+    def floor(self, stage, side):
+        """The hold margin that this run's stage repaired to, below which its drift is not counted."""
+        return self.repaired[stage] if side == "hold" and stage in HOLD_REPAIR_STAGES else None
+
+    def write_margins(self, path):
+        with path.open("w") as stream:
+            stream.write(f"# Written by scripts/stage_drift/stage_drift.py --keep: the hold margins that run {self.name}'s stages repaired to\n")
+            stream.write("stage,hold_margin_ps\n")
+            for stage in sorted(self.repaired):
+                stream.write(f"{stage},{self.repaired[stage]:g}\n")
+        say(f"repair margins kept in {path}")
 
     def write(self, path):
         path.parent.mkdir(parents=True, exist_ok=True)
@@ -229,6 +254,23 @@ class Run:
                 for endpoint, slack, at_stages in self.rows[side]:
                     stream.write(f"{side}\t{endpoint}\t{slack:.3f}\t" + "\t".join(text(at_stages[stage], 3) for stage in STAGES) + "\n")
         say(f"run kept in {path}")
+
+
+def read_repair_margins(path):
+    """{stage: hold margin in ps} that a run's own repairs worked to."""
+    if not path.is_file():
+        raise CannotRun(f"{path} is missing")
+    lines = [line for line in path.read_text().splitlines() if line.strip() and not line.startswith("#")]
+    repaired = {}
+    for row in csv.DictReader(lines):
+        try:
+            repaired[row["stage"].strip()] = float(row["hold_margin_ps"])
+        except (KeyError, TypeError, ValueError, AttributeError):
+            raise CannotRun(f"{path}: cannot parse row {row}") from None
+    for stage in HOLD_REPAIR_STAGES:
+        if stage not in repaired:
+            raise CannotRun(f"{path} has no {stage} row")
+    return repaired
 
 
 def read_margins(path):
@@ -278,6 +320,7 @@ def main():
     parser.add_argument("--setup-count", default=500, type=int, help="worst setup endpoints at sign-off that are judged")
     parser.add_argument("--hold-count", default=500, type=int, help="worst hold endpoints at sign-off that are judged")
     parser.add_argument("--margins", default=HERE / "margins.csv", type=Path)
+    parser.add_argument("--built-with", type=Path, help="margin table that this run's stages repaired to, by default --margins")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--corners", default="SS,FF", help="sign-off's slow and fast corners, the flow's two")
     parser.add_argument("--report", default="build/mipgen/reports/stage_drift.rpt", type=Path)
@@ -320,6 +363,11 @@ def main():
             say(f"reading the {stage} endpoint slacks from {args.endpoints / (stage + '.tsv')}")
             stages[stage] = read_stage_table(args.endpoints / f"{stage}.tsv")
         current = Run.measured(args.name, signoff, stages, counts)
+        built_with = read_margins(args.built_with or args.margins)
+        current.repaired = {stage: built_with[stage]["hold"] for stage in HOLD_REPAIR_STAGES}
+        for stage, value in current.repaired.items():
+            if value is None:
+                raise CannotRun(f"{args.built_with or args.margins} sets no {stage} hold margin")
         earlier = []
         for folder in args.runs:
             say(f"reading run {folder}")
@@ -368,12 +416,13 @@ def main():
         # Drift percentiles of each run, judged against the margins
         for run in runs:
             lines.append(f"Endpoint drift of run {run.name} (stage slack less sign-off's, worst over the corners), ps")
-            lines.append(f"  {'stage':<7}{'side':<7}{'count':>6}" + "".join(f"{label(rank):>8}" for rank in PERCENTILES)
+            lines.append(f"  {'stage':<7}{'side':<7}{'count':>6}{'short':>6}" + "".join(f"{label(rank):>8}" for rank in PERCENTILES)
                          + f"{'judged':>8}{'margin':>8}  verdict")
             for stage in STAGES:
                 rank = margins[stage]["rank"]
                 for side in SIDES:
-                    drifts = [entry[0] for entry in run.drifts(stage, side)]
+                    drifts = [entry[0] for entry in run.drifts(stage, side, run.floor(stage, side))]
+                    short = len(run.short(stage, side, run.floor(stage, side)))
                     margin = margins[stage][side]
                     if not drifts:
                         verdict = "FAIL"
@@ -390,7 +439,9 @@ def main():
                         else:
                             verdict = "PASS"
                     figures_text = "".join(f"{text(percentile(drifts, each) if drifts else None):>8}" for each in PERCENTILES)
-                    lines.append(f"  {stage:<7}{side:<7}{len(drifts):>6}{figures_text}{label(rank):>8}{text(margin, 0):>8}  {verdict}")
+                    lines.append(f"  {stage:<7}{side:<7}{len(drifts):>6}{short:>6}{figures_text}{label(rank):>8}{text(margin, 0):>8}  {verdict}")
+            lines.append(f"  (short: hold endpoints that the stage left below the margin that it repaired to in this run, "
+                         + ", ".join(f"{stage} {run.repaired[stage]:g} ps" for stage in sorted(run.repaired)) + ", not counted in the drift)")
             lines.append("")
 
         # The margin that covers every run listed
@@ -399,7 +450,8 @@ def main():
         for stage in STAGES:
             rank = margins[stage]["rank"]
             for side in SIDES:
-                judged = [percentile([entry[0] for entry in run.drifts(stage, side)], rank) if run.drifts(stage, side) else None for run in runs]
+                judged = [percentile([entry[0] for entry in run.drifts(stage, side, run.floor(stage, side))], rank)
+                          if run.drifts(stage, side, run.floor(stage, side)) else None for run in runs]
                 seen = [value for value in judged if value is not None]
                 cover = math.ceil(max(max(seen), 0.0)) if seen else None
                 lines.append(f"  {stage:<7}{side:<7}" + "".join(f"{text(value):>13}" for value in judged)
@@ -413,7 +465,7 @@ def main():
                 margin = margins[stage][side]
                 if margin is None:
                     continue
-                beyond = sorted((entry for entry in current.drifts(stage, side) if entry[0] > margin), reverse=True)
+                beyond = sorted((entry for entry in current.drifts(stage, side, current.floor(stage, side)) if entry[0] > margin), reverse=True)
                 lines.append(f"  {stage} {side}: {len(beyond)} of {len(current.rows[side])} beyond {margin:g} ps")
                 for drift, endpoint, slack, at_stage in beyond[:args.listed]:
                     lines.append(f"    {drift:7.1f}  {endpoint} (stage {at_stage:.1f}, sign-off {slack:.1f})")
@@ -421,6 +473,7 @@ def main():
 
         if args.keep:
             current.write(args.keep / KEPT_TABLE)
+            current.write_margins(args.keep / KEPT_MARGINS)
     except CannotRun as error:
         faults.append(f"cannot run: {error}")
     except (OSError, ValueError, KeyError) as error:

@@ -77,6 +77,9 @@ make_margins "$work/unset.csv" 99 unset 10 5 30 10 8
 make_margins "$work/wide.csv" 99 40 10 5 30 10 8
 make_margins "$work/worst.csv" 100 20 10 5 30 10 8
 printf 'stage,setup_margin_ps,hold_margin_ps\nplace,20,30\ncts,10,10\ngrt,5,8\n' > "$work/no_rank.csv"
+# Margins that the made-up runs' stages repaired to: none, and a tree hold margin of 10 ps
+make_margins "$work/built.csv" 99 0 0 0 0 0 0
+make_margins "$work/built_cts.csv" 99 0 0 0 0 10 0
 
 # Damaged copies of the final run
 cp -r "$work/final" "$work/no_cts"
@@ -110,8 +113,10 @@ chmod +x "$work/bin/openroad_good" "$work/bin/openroad_bad"
 # Keep the earlier run
 echo "test: keeping the earlier run"
 $check --name early_run --reports "$work/early_run/reports" --signoff "$work/early_run/report.json" \
-  --endpoints "$work/early_run/endpoints" --margins "$work/wide.csv" --report "$work/early_run.rpt" \
+  --endpoints "$work/early_run/endpoints" --margins "$work/wide.csv" --built-with "$work/built.csv" --report "$work/early_run.rpt" \
   --keep "$work/kept/early_run" > "$work/early_run.log" 2>&1
+cp -r "$work/kept/early_run" "$work/kept/unmarked_run"
+rm "$work/kept/unmarked_run/stage_margins.csv"
 
 passed=0
 failed=0
@@ -122,7 +127,7 @@ expect() {
   shift 5
   echo "test: $name"
   $check --reports "$folder/reports" --signoff "$folder/report.json" --endpoints "$folder/endpoints" \
-    --margins "$margins" --report "$file.rpt" "$@" > "$file.log" 2>&1
+    --margins "$margins" --built-with "$work/built.csv" --report "$file.rpt" "$@" > "$file.log" 2>&1
   local got=$?
   if [ "$got" -eq "$status" ] && grep -q -- "$pattern" "$file.rpt"; then
     echo "test: PASS $name"
@@ -134,7 +139,7 @@ expect() {
   fi
 }
 expect "margins cover the drift" 0 "^stage_drift: PASS" "$work/final" "$work/good.csv"
-expect "percentiles read" 0 "^  place  setup     100     9.8    17.8    18.8    19.6    19.8     p99      20  PASS" "$work/final" "$work/good.csv"
+expect "percentiles read" 0 "^  place  setup     100     0     9.8    17.8    18.8    19.6    19.8     p99      20  PASS" "$work/final" "$work/good.csv"
 expect "a drift beyond the percentile is listed" 0 "^ *50.0  u_core.setup_reg\[99\]/D" "$work/final" "$work/good.csv"
 expect "setup margin below the drift" 1 "^FAIL place setup margin 10 ps is below the p99 drift of run final, 19.6 ps" "$work/final" "$work/small.csv"
 expect "hold margin below the drift" 1 "^FAIL grt hold margin 7 ps is below the p99 drift of run final, 7.8 ps" "$work/final" "$work/small_hold.csv"
@@ -145,6 +150,8 @@ expect "percentile not set" 1 "^FAIL cannot run: .*place has no percentile" "$wo
 expect "earlier run drifts further" 1 "^FAIL place setup margin 20 ps is below the p99 drift of run early_run, 39.2 ps" "$work/final" "$work/good.csv" "$work/kept/early_run"
 expect "earlier run covered" 0 "^stage_drift: PASS" "$work/final" "$work/wide.csv" "$work/kept/early_run"
 expect "earlier run not kept" 1 "^FAIL cannot run: run missing_run: .*stage_endpoints.tsv is missing" "$work/final" "$work/wide.csv" "$work/kept/missing_run"
+expect "hold left short by the repair not counted" 0 "^  cts    hold       55    45     7.2" "$work/final" "$work/good.csv" --built-with "$work/built_cts.csv"
+expect "earlier run without its repair margins" 1 "^FAIL cannot run: .*unmarked_run/stage_margins.csv is missing" "$work/final" "$work/wide.csv" "$work/kept/unmarked_run"
 expect "stage table missing" 1 "^FAIL cannot run: .*cts.tsv is missing" "$work/no_cts" "$work/good.csv"
 expect "sign-off corner missing" 1 "^FAIL cannot run: .*FF/sta.tsv is missing" "$work/no_corner" "$work/good.csv"
 expect "sign-off worst not stated" 1 "^FAIL cannot run: .*SS/sta.tsv states no worst min slack" "$work/unstated" "$work/good.csv"

@@ -47,6 +47,16 @@ so the check takes the original gate's pin at that stage and lists the pair
 in the report. A judged endpoint that is missing at a stage for any other
 reason, a copy without its original among them, fails the check.
 
+Hold drift at the tree and global-route stages counts only the endpoints
+that the stage left at or above the hold margin that its own repair worked
+to in that run. An endpoint that the repair left short (in runs signoff-10
+and -11 the tree stage's repair stopped with RSZ-0064 and left scan links
+into `u_hfilter.u_credit_queue` at -1 to +2 ps) shows no drift, or a
+negative one, and would pull the percentile down. The report gives the count
+left out in the `short` column. Each kept run holds the margins that its
+stages repaired to in `stage_margins.csv`, and the run being judged takes
+them from `--built-with`, by default the margin table itself.
+
 ## Margins and the rule
 
 Each margin covers the 99th percentile of endpoint drift. The margin is the
@@ -131,20 +141,25 @@ hour, when a table, summary or sign-off figure is missing or holds a line
 that cannot be read, when a judged endpoint is not timed at a stage, and
 when a session's worst slack is not the stage's.
 
-The earlier runs are listed in `DRIFT_RUNS`, by default the four runs
-above. Each is a folder with a `stage_endpoints.tsv`, which holds the
-judged endpoints' slack at sign-off and at each stage. To keep a run, run
+The earlier runs are listed in `DRIFT_RUNS`. Each is a folder with a
+`stage_endpoints.tsv`, which holds the judged endpoints' slack at sign-off
+and at each stage, and a `stage_margins.csv` with the hold margins that the
+run's stages repaired to. To keep a run, run
 `make stage-drift DRIFT_KEEP=runs/NAME`. The tables in
 `runs/signoff-04` to `-07` were written by `stage_drift.py --keep` from
 each run's stage databases and sign-off timing, with the sessions run from
-that run's own checkout.
+that run's own checkout. The `stage_margins.csv` of runs signoff-04 to -11
+were written afterwards from the margin table at each run's commit, as the
+comment in each file says.
 
 ## Testing
 
 `make test-stage-drift` builds small runs from written figures and passes
 only if the check passes on margins that cover the drift and reads the
-percentiles right, and fails on a margin below the drift of this run or of
+percentiles right and leaves out the hold endpoints that a repair left
+short, and fails on a margin below the drift of this run or of
 an earlier run, on an unset margin or percentile, on a missing stage table,
+an earlier run's missing repair margins,
 sign-off table, sign-off report, stage database or earlier run, on a line
 that cannot be read, on an endpoint that a stage did not time, on a session
 whose worst slack is not the stage's, and on a session that fails or cannot
