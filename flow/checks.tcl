@@ -110,6 +110,7 @@ proc stage_summary {stage} {
   set dbu [$block getDbUnitsPerMicron]
   set cells 0
   set slvt 0
+  set hold_buffers 0
   set cell_area 0.0
   set macro_area 0.0
   foreach inst [$block getInsts] {
@@ -124,6 +125,9 @@ proc stage_summary {stage} {
     }
     incr cells
     set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      incr hold_buffers
+    }
     if {[string match *_SL [$master getName]]} {
       incr slvt
     }
@@ -141,6 +145,7 @@ proc stage_summary {stage} {
     tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
     hold_ps [lindex $slacks 1] \
     cells $cells \
+    hold_buffers $hold_buffers \
     cell_area_um2 [format %.1f $cell_area] \
     utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]] \
     slvt_pct [format %.1f [expr {$cells ? 100.0 * $slvt / $cells : 0}]]]

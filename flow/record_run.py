@@ -7,7 +7,7 @@ import datetime
 import subprocess
 from pathlib import Path
 
-COLUMNS = ["run", "date", "commit", "stage", "wns_ps", "tns_ps", "hold_ps", "overflow", "drc", "cell_area_um2", "cells"]
+COLUMNS = ["run", "date", "commit", "stage", "wns_ps", "tns_ps", "hold_ps", "overflow", "drc", "cell_area_um2", "cells", "hold_buffers"]
 
 
 def main():
@@ -34,11 +34,25 @@ def main():
         "overflow": summary.get("overflow", "-"),
         "drc": summary.get("drc", "-"),
     }
-    for key in ["wns_ps", "tns_ps", "hold_ps", "cell_area_um2", "cells"]:
+    for key in ["wns_ps", "tns_ps", "hold_ps", "cell_area_um2", "cells", "hold_buffers"]:
         row[key] = summary.get(key, "-")
 
-    # Append, writing the header for a new table
+    # Rewrite a table with fewer columns, leaving the new ones empty in its old rows
     new = not args.table.exists()
+    if not new:
+        with args.table.open(newline="") as stream:
+            reader = csv.DictReader(stream)
+            old_columns = reader.fieldnames
+            old_rows = list(reader)
+        if old_columns != COLUMNS:
+            if set(old_columns) - set(COLUMNS):
+                raise SystemExit(f"record_run: {args.table} has columns {old_columns} that this script does not write")
+            with args.table.open("w", newline="") as stream:
+                writer = csv.DictWriter(stream, fieldnames=COLUMNS, restval="-", lineterminator="\n")
+                writer.writeheader()
+                writer.writerows(old_rows)
+
+    # Append, writing the header for a new table
     with args.table.open("a", newline="") as stream:
         writer = csv.DictWriter(stream, fieldnames=COLUMNS, lineterminator="\n")
         if new:
