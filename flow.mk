@@ -74,7 +74,7 @@ $(FLOW_BUILD)/3_pdn.odb: $(call stamp,flow/pdn.tcl $(OPEN_SCRIPTS)) $(FLOW_BUILD
 $(FLOW_BUILD)/4_place.odb: $(call stamp,flow/place.tcl flow/scan_stitch.tcl $(OPEN_SCRIPTS) $(SDC_FILES)) $(FLOW_BUILD)/3_pdn.odb
 	set -o pipefail; openroad -no_init -exit flow/place.tcl 2>&1 | tee $(FLOW_LOGS)/4_place.log
 
-$(FLOW_BUILD)/5_1_tree.odb: $(call stamp,flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/macro_clocks.tcl $(OPEN_SCRIPTS) $(SDC_FILES)) $(FLOW_BUILD)/4_place.odb
+$(FLOW_BUILD)/5_1_tree.odb: $(call stamp,flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/macro_clocks.tcl flow/scan_reorder.tcl $(OPEN_SCRIPTS) $(SDC_FILES)) $(FLOW_BUILD)/4_place.odb
 	set -o pipefail; openroad -no_init -exit flow/cts.tcl 2>&1 | tee $(FLOW_LOGS)/5_1_tree.log
 
 $(FLOW_BUILD)/5_cts.odb: $(call stamp,flow/cts_repair.tcl $(OPEN_SCRIPTS) $(SDC_FILES)) $(FLOW_BUILD)/5_1_tree.odb

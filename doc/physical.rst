@@ -466,6 +466,66 @@ number of links between gates.
 clock branch. In run scan-01 the order took the links between gates from
 1,346 to 18 and the tree stage's hold buffers from 8,620 to 5,806.
 
+The tree stage reorders every chain once the tree is built, because the
+gate copies, taps and leaf buffers that it adds are unknown at placement. A
+link whose flops hang on different leaves starts with less hold slack than
+one under a single leaf (about 18 ps at FF), since the clock path that the
+two flops do not share carries the 5% derates both ways. Each flop is keyed
+by its tap, gate copy and leaf, found by following its clock pin back
+through the built tree. Within each chain the flops are then listed depth
+first down the tree, so the flops of one leaf come together, leaves come
+under their parent buffers, and parents under their gate copy and tap.
+Sibling branches and the flops of one leaf are taken nearest first, and
+stretches within a leaf are reversed wherever that shortens the chain.
+
+Each chain keeps its flops, its first and last flop and its length, and
+each synchronizer pair stays together. Placement buffers left driving
+nothing are removed. The tree stage rewrites
+``build/mipgen/reports/scan_chains.rpt``, and its log gives every chain's
+links across leaves of one gate copy, across copies of one tap and across
+taps, before and after. The step stops with an error where a clock pin
+can't be traced to a tap, a chain in the netlist differs from the report in
+its flops, head or tail, or a chain traced after restitching differs from
+the planned order.
+
+In run reorder-01, on the tree of run signoff-11, the reorder gave the
+figures below, counted by ``scripts/scan_hold`` at the tree stage. The tree
+stage's hold repair then inserted 10,958 buffers, where run signoff-11 had
+inserted 12,072, though that repair ran with four threads instead of the
+flow's eight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scan links
+     - Before
+     - After
+   * - under one leaf
+     - 9,358
+     - 13,932
+   * - across leaves of one gate copy
+     - 5,002
+     - 790
+   * - across gate copies of one tap
+     - 0
+     - 17
+   * - across taps
+     - 403
+     - 24
+   * - worst hold slack of a link (ps)
+     - -17.65
+     - -2.09
+   * - links under the tree stage's hold margin of 21 ps
+     - 10,328
+     - 9,273
+   * - total chain length (mm)
+     - 32.5
+     - 28.1
+
+Most of the remaining buffers sit on links under one leaf. Their slack of 11
+to 21 ps lies below the tree stage's hold margin, so the order alone can't
+take them off.
+
 Timing budgets
 --------------
 
@@ -590,9 +650,9 @@ folder that ``BLOCK_DIR`` names).
      - ``4_place.odb``, ``4_place.png``
      - buffers ports and high-fanout nets, places for timing, stitches the scan chains and buffers their inputs, repairs design (fanout to 32 loads) and setup, legalizes
    * - ``cts``
-     - ``flow/cts.tcl``, ``flow/clock_trunk.tcl``, ``flow/clock_balance.tcl``, ``flow/macro_clocks.tcl``, ``flow/cts_repair.tcl``
+     - ``flow/cts.tcl``, ``flow/clock_trunk.tcl``, ``flow/clock_balance.tcl``, ``flow/macro_clocks.tcl``, ``flow/scan_reorder.tcl``, ``flow/cts_repair.tcl``
      - ``5_1_tree.odb``, ``5_cts.odb``
-     - lays the trunk, copies the gates to its taps, builds and balances the clusters, hangs the SRAM clock pins on them, then in a new session reads the constraints against the built tree, fixes the tree's cells and repairs setup and hold
+     - lays the trunk, copies the gates to its taps, builds and balances the clusters, hangs the SRAM clock pins on them, reorders the scan chains along the tree, then in a new session reads the constraints against the built tree, fixes the tree's cells and repairs setup and hold
    * - ``grt``
      - ``flow/grt.tcl``
      - ``6_grt.odb``
@@ -1103,7 +1163,7 @@ that the ``stage-drift`` check judges. The margins in force are:
      - 53 ps, judged against the estimate only, since placement repairs no hold
    * - cts
      - placement, propagated clocks
-     - 58 ps
+     - 61 ps
      - 21 ps
    * - grt
      - global routes

@@ -178,6 +178,12 @@ source flow/macro_clocks.tcl
 global_connect
 detailed_placement
 
+# Reorder the scan chains along the built tree
+# Placement stitched the chains by clock gate alone. A link whose flops hang
+# on different leaves, gate copies or taps loses hold slack to the derated
+# clock path that they do not share, so each chain now follows the tree.
+source flow/scan_reorder.tcl
+
 # Checks and database
 check_placement -verbose
 report_clock_skew > $report_dir/cts_tree_skew.rpt

@@ -40,82 +40,185 @@ foreach side {max min} {
   puts [format "scan_hold: %s WNS %.2f ps, TNS %.1f ps" [expr {$side eq "max" ? "setup" : "hold"}] $worst $total]
 }
 
-# Follow a clock pin back through the tree to its clock gate or port
-proc clock_gate_of {iterm} {
-  set net [$iterm getNet]
-  while {1} {
-    if {[llength [$net getBTerms]]} {
-      return [[lindex [$net getBTerms] 0] getName]
-    }
-    set driver ""
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver [$pin getInst]
-      }
-    }
-    if {$driver eq ""} {
-      error "scan_hold: clock net [$net getName] has no driver"
-    }
-    if {[cell_footprint [[$driver getMaster] getName]] eq [cell_footprint $::clock_gate_cell]} {
-      return [$driver getName]
-    }
-    set input [$driver findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      error "scan_hold: clock net [$net getName] is driven by [$driver getName], neither a buffer nor a clock gate"
-    }
-    set net [$input getNet]
-  }
-}
-
-# Count hold endpoints under zero and under the tree stage's repair margin
-# An SI endpoint fed by a flop is a scan link, split by whether its two flops
-# share a clock gate and, if so, a leaf net.
-foreach limit {0 15} {
+# Count hold endpoints under zero and under the repair margins
+set margins [list 0 15 $hold_margin_ps(cts)]
+foreach limit $margins {
   set endpoints 0
   set scan_inputs 0
-  set links 0
-  set across_gates 0
-  set same_leaf 0
   foreach path [find_timing_paths -path_delay min -slack_max [expr {$limit - 0.001}] -group_path_count 1000000 -endpoint_path_count 1] {
     incr endpoints
     set pin [get_property $path endpoint]
-    if {[get_property $pin is_port] || ![string match */SI [get_full_name $pin]]} {
-      continue
-    }
-    incr scan_inputs
-    set start [get_property $path startpoint]
-    if {[get_property $start is_port]} {
-      continue
-    }
-    incr links
-    set launch [[sta::sta_to_db_inst [get_cells -of_objects $start]] findITerm CLK]
-    set capture [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]
-    if {[clock_gate_of $launch] ne [clock_gate_of $capture]} {
-      incr across_gates
-    } elseif {[$launch getNet] eq [$capture getNet]} {
-      incr same_leaf
+    if {![get_property $pin is_port] && [string match */SI [get_full_name $pin]]} {
+      incr scan_inputs
     }
   }
-  puts "scan_hold: $endpoints hold endpoints under $limit ps, $scan_inputs on SI, $links of them scan links: $across_gates across gates, $same_leaf on one leaf net, [expr {$links - $across_gates - $same_leaf}] across leaf nets of one gate"
+  puts "scan_hold: $endpoints hold endpoints under $limit ps, $scan_inputs of them on SI"
 }
 
-# Report the worst hold slack on SI, from a port and from a flop
-set worst_si(port) ""
-set worst_si(flop) ""
-foreach pin [get_pins -hierarchical */SI] {
-  set path [find_timing_paths -path_delay min -to $pin]
-  if {![llength $path]} {
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Follow a clock pin back through the tree to its tap, gate copy and leaf
+# The tap is a column tap of the trunk or the root of a one-tree clock, and
+# the copy is the nearest clock gate, a column's ungated buffer, or else the
+# tap. The leaf is the cell that drives the pin.
+proc clock_branch {inst} {
+  global clock_branches stage_input
+  set start [[$inst findITerm CLK] getNet]
+  if {$start eq "NULL"} {
+    error "scan_hold: [$inst getName] has no clock net"
+  }
+  if {[info exists clock_branches($start)]} {
+    return $clock_branches($start)
+  }
+  set net $start
+  set cells {}
+  while {![llength [$net getBTerms]]} {
+    set driver [net_driver $net]
+    if {$driver eq "" || [llength $cells] > 64} {
+      error "scan_hold: the clock of [$inst getName] can't be traced past net [$net getName]"
+    }
+    set cell [$driver getInst]
+    set cells [linsert $cells 0 $cell]
+    switch [[$driver getMTerm] getName] {
+      Y {set input [$cell findITerm A]}
+      GCLK {set input [$cell findITerm CLK]}
+      default {
+        error "scan_hold: the clock of [$inst getName] comes from [$cell getName]/[[$driver getMTerm] getName], neither a buffer nor a clock gate"
+      }
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      error "scan_hold: the clock of [$inst getName] stops at [$cell getName], whose input is open"
+    }
+    set net [$input getNet]
+  }
+  set port [[lindex [$net getBTerms] 0] getName]
+  set tap ""
+  set copy ""
+  foreach cell $cells {
+    set name [$cell getName]
+    if {[regexp "^[string map {. \\.} $port]_(tap_\\d+|root)\$" $name]} {
+      set tap $name
+      set copy ""
+    }
+    if {[$cell findITerm GCLK] ne "NULL" || [string match *_ungated $name]} {
+      set copy $name
+    }
+  }
+  if {$tap eq ""} {
+    error "scan_hold: [$inst getName] has no tap of $port on its clock path, so $stage_input holds no built tree"
+  }
+  if {$copy eq ""} {
+    set copy $tap
+  }
+  set clock_branches($start) [list $tap $copy [[lindex $cells end] getName]]
+  return $clock_branches($start)
+}
+
+# Find the flop or port behind a scan input, through buffers
+proc scan_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm SI] ne "NULL"} {
+      return [list flop $inst]
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "scan_hold: [[$iterm getInst] getName]/SI is fed by neither a flop nor a port"
+}
+
+# Sort the scan links by the deepest branch that their flops share
+# A link's slack is the hold slack at its SI pin, which only the link's
+# launching flop feeds.
+set classes {leaf leaves copies taps}
+array set class_name {leaf "one leaf" leaves "leaves of one copy" copies "copies of one tap" taps "across taps"}
+foreach class $classes {
+  set links($class) 0
+  set worst_slack($class) ""
+  set negative($class) 0.0
+  foreach margin $margins {
+    set under($class,$margin) 0
+  }
+}
+set worst_port ""
+set untimed 0
+foreach inst [$block getInsts] {
+  set input [$inst findITerm SI]
+  if {$input eq "NULL"} {
     continue
   }
-  set kind [expr {[get_property [get_property $path startpoint] is_port] ? "port" : "flop"}]
-  set slack [get_property $path slack]
-  if {$worst_si($kind) eq "" || $slack < $worst_si($kind)} {
-    set worst_si($kind) $slack
+  set slack [get_property [get_pins [$inst getName]/SI] slack_min]
+  if {![string is double -strict $slack] || abs($slack) > 1e20} {
+    incr untimed
+    continue
+  }
+  lassign [scan_source $input] kind source
+  if {$kind eq "port"} {
+    if {$worst_port eq "" || $slack < $worst_port} {
+      set worst_port $slack
+    }
+    continue
+  }
+  lassign [clock_branch $source] tap0 copy0 leaf0
+  lassign [clock_branch $inst] tap1 copy1 leaf1
+  if {$tap0 ne $tap1} {
+    set class taps
+  } elseif {$copy0 ne $copy1} {
+    set class copies
+  } elseif {$leaf0 ne $leaf1} {
+    set class leaves
+  } else {
+    set class leaf
+  }
+  incr links($class)
+  if {$worst_slack($class) eq "" || $slack < $worst_slack($class)} {
+    set worst_slack($class) $slack
+  }
+  if {$slack < 0} {
+    set negative($class) [expr {$negative($class) + $slack}]
+  }
+  foreach margin $margins {
+    if {$slack < $margin} {
+      incr under($class,$margin)
+    }
   }
 }
-foreach kind {port flop} {
-  if {$worst_si($kind) eq ""} {
-    error "scan_hold: no timed SI pin is fed from a $kind"
-  }
-  puts [format "scan_hold: worst SI hold slack from a %s %.2f ps" $kind $worst_si($kind)]
+if {$untimed} {
+  error "scan_hold: $untimed SI pins have no hold slack"
 }
+if {$worst_port eq ""} {
+  error "scan_hold: no timed SI pin is fed from a scan port"
+}
+
+# Print the table of scan links by branch
+puts [format "scan_hold: %-20s %6s %9s %9s %7s %7s %7s" "links" count worst_ps tns_ps "<0" "<15" "<$hold_margin_ps(cts)"]
+set total 0
+foreach class $classes {
+  incr total $links($class)
+  set worst_text -
+  if {$worst_slack($class) ne ""} {
+    set worst_text [format %.2f $worst_slack($class)]
+  }
+  puts [format "scan_hold: %-20s %6d %9s %9.1f %7d %7d %7d" $class_name($class) $links($class) $worst_text $negative($class) \
+    {*}[lmap margin $margins {set under($class,$margin)}]]
+}
+puts [format "scan_hold: %d scan links, worst SI hold slack from a scan port %.2f ps" $total $worst_port]
