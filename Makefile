@@ -35,6 +35,7 @@ include flow.mk
 include model.mk
 -include signoff_checks.mk
 -include correlation.mk
+-include power.mk
 include views_check.mk
 
 # Landing checks, as .ci/run calls them
