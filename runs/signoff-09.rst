@@ -76,12 +76,13 @@ its buffering branch: 7 hold buffers, 33 nets to route. The incremental
 route stopped with DRT-1231 on ``u_line_buffer.captured[370]_reg/SI``, an
 unchanged flop, so the stage routed every signal net again from its guides
 (1 h 15 min). That route ended after 64 iterations with 245 markers, all
-Metal Spacing on M1 and M2 between the tree builder's root nets
-(``clknet_0_*``, which carry its double-spacing rule) and the VDD and VSS
-rails. The first detailed route had left none. The stage writes the
-database with the count and does not stop on it. Sign-off's routing check
-holds nets with a non-default rule to the LEF's spacing, and its deck drew
-91 of the 451 windows, so neither judges these markers.
+Metal Spacing on M1 and M2 at nets that carry the tree builder's
+double-spacing rule, most of them against the VDD and VSS rails. The first
+detailed route had left none. The stage writes the database with the count
+and does not stop on it. Sign-off's routing check holds nets with a
+non-default rule to the LEF's spacing, and its deck drew 91 of the 451
+windows, so neither judges these markers. They were judged afterwards
+(Markers of the full reroute).
 
 Sign-off
 --------
@@ -164,13 +165,95 @@ What the run decided
   Its endpoint table is ``runs/signoff-09/stage_endpoints.tsv``, written by
   ``scripts/stage_drift/stage_drift.py --keep`` from the run's own tables.
 
+Markers of the full reroute
+---------------------------
+
+The 245 markers were judged afterwards from the run's kept build folder,
+without a new route. Every one touches a net of the tree builder's rules
+(``CTS_NDR_0`` to ``CTS_NDR_36``), which double the spacing of M1 to M3
+from the LEF's 18 nm to 36 nm and keep the width at 18 nm. Each rule holds
+a root net (``clknet_0_*``) and the tap net that drives its root buffer,
+74 nets in all. Of the markers, 168 lie on 37 root nets and 77 on 35 tap
+nets. The other side is a rail for 214 markers (134 VSS, 80 VDD), a pin or
+obstruction of a clock gate or register for 16, a signal net for 13, and
+the same net for 2.
+
+Each marker box was measured against the shapes of ``7_route.odb`` (the
+routed stage's layout, written out as DEF) and of ``final.def`` (the
+layout that the routed repair wrote).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shapes on each side of the box
+     - Layer
+     - Markers
+     - Gap
+   * - Pin access via, patch or wire of the rule's net (TAPER), and a rail
+     - M2
+     - 142
+     - 27 nm
+   * - The cell's own pin on the rule's net, and a rail
+     - M1
+     - 72
+     - 18 to 25 nm
+   * - Pin access via on a clock gate output (TAPER), and the gate's own obstruction
+     - M1
+     - 15
+     - 19.3 and 19.7 nm, corner to corner
+   * - Pin access via or wire (TAPER), and a signal net or register pin on the next track
+     - M2
+     - 14
+     - 18 nm
+   * - Pin access via (TAPER), and the buffer's own pin on the same net
+     - M1
+     - 2
+     - 18 nm
+
+Every gap meets the LEF's 18 nm, so the layout meets the kit's own
+spacing, and each marker counts against the rule's 36 nm alone. The rule
+does not apply at any of these shapes. A shape marked TAPER takes the
+default width and spacing, and an ASAP7 cell's pins sit 18 nm from its
+rail in the library layout, which no route can change.
+
+The markers describe the first route's shapes rather than the reroute's. All
+245 boxes are bounded by shapes of ``7_route.odb``, on which the first route
+reported none. In the layout that the reroute wrote, 27 boxes face no shape
+of their net, because the reroute moved those vias. The pin access via of
+``clknet_0_hclk_root_net``, for example, sits at (57.537, 80.505) um in
+``7_route.odb`` and at (57.537, 80.685) um in ``7_eco.odb``, and the marker
+box from (57.514, 80.469) to (57.551, 80.496) um is the gap between the old
+via and the VSS rail. The incremental route had markers of the same kind
+before it stopped (Metal Spacing, 90 on M1 and 160 on M2 after its first
+iteration, and 246 markers in all after its second). The router's second
+call in the session did not read the design again (the log has no DRT-0149
+or DRT-0150 line), and from its fifth iteration to its last the count held
+at 245. So the markers most likely come from the first route's wires as the
+router's first call took them in, and the reroute's workers could not remove
+them. This reading was not proven in the router's code.
+
+The router's own checker (``drt::check_drc``), run alone on copies of the
+two databases, reports no marker on a rule net or a rail in either. It
+reports 1,211 markers of other kinds on ``7_eco.odb`` and 1,145 on
+``7_route.odb`` (end-of-line keep-out, metal and corner spacing, minimum
+width, on ordinary signal nets from M1 to M5), 423 of them at the same
+boxes. The router in its own session reported none on ``7_route.odb``, so
+these come with the check run alone on wires read back from the database and
+not with the reroute. Whether the check run alone applies the tree builder's
+rules at all was not tested, so its silence on the rule nets is weak
+evidence beside the measured gaps.
+
 What failed or went unchecked
 -----------------------------
 
 - Stage margins failed at placement setup, tree hold and global-route hold.
 - Mutants stayed open at 25 of 30.
-- The routed repair's full reroute left 245 non-default-rule spacing
-  markers, which no check of sign-off's or of the project's judges. Why
-  the reroute from guides breaks the root nets' rule where the first route
-  met it was not analysed.
+- The routed repair's full reroute left 245 markers of the tree builder's
+  rule, which no check of sign-off's or of the project's judges. Judged
+  afterwards, every gap meets the LEF's spacing and none lies at a shape
+  that the rule applies to. Why the router's second call reports the first
+  route's shapes was not proven.
+- The markers of other kinds that the router's checker reports when run
+  alone (1,211 on ``7_eco.odb``, 1,145 on ``7_route.odb``) were not judged
+  one by one.
 - Hold slack at FF is +0.3 ps at sign-off, on the same scan links.
