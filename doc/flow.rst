@@ -152,7 +152,7 @@ stops on a name in it that matches nothing.
      - ``flow/place.tcl``, ``scan_stitch.tcl``
      - ``3_pdn.odb``
      - ``4_place.odb``, ``4_place.png``
-     - buffers ports and the high-fanout enables, places for timing, stitches the chains and buffers their inputs, repairs design and setup, legalizes
+     - buffers the scan inputs, the other ports and the high-fanout enables, places for timing, stitches the chains, repairs design and setup, legalizes
      - a placement fault, the constraint, macro and supply checks, SLVT above 35% of the cells
    * - ``cts``
      - ``flow/cts.tcl``, ``clock_trunk.tcl``, ``clock_balance.tcl``, ``macro_clocks.tcl``, then ``cts_repair.tcl``

@@ -452,15 +452,25 @@ therefore meet only where segments join, and each chain makes one pass east
 and one back. Where two gates' regions overlap, the chain steps back west at
 the join. Chain 7 is one segment, since ``hclk`` has no gate.
 
-The chains of the eastern gates begin and end far from the scan ports on
-the west edge (336 um in run scan-01), and repair buffers those port nets. A
-synchronizer's first stage always comes right before its own second stage,
-so it feeds only that stage in the chain too, and no chain ends on it. The
-SDFH flops have only a QN output, so each flop inverts the bit it passes on.
-Each scan input is buffered next to its pin right after stitching, because
-the ports were buffered before the chains existed. The place log gives each
-gate's count and mean x, each chain's length and segment count, and the
-number of links between gates.
+Each chain begins at whichever of its two ends is nearer its scan input.
+Reversing a chain keeps every link, so its segments and joins are the same
+either way. The chains of the eastern gates still begin and end far from the
+scan ports on the west edge (336 um in run scan-01), and repair buffers
+those port nets. A synchronizer's first stage always comes right before its
+own second stage, so it feeds only that stage in the chain too, and no chain
+ends on it. The SDFH flops have only a QN output, so each flop inverts the
+bit it passes on. The place log gives each gate's count and mean x, each
+chain's length and segment count, and the number of links between gates.
+
+Each scan input is buffered next to its pin before the other ports are
+buffered, and the buffer's output is left open until the stitch hangs the
+chain from it. ``buffer_ports`` skips a port that drives only a buffer. The
+order matters because the resizer lists its driver pins once and does not
+see a buffer made by database edits after that list was built. In run
+signoff-11 the scan input buffers were added after the stitch, and
+``repair_design`` never visited their nets. The net from ``scan_in[6]`` to
+its chain's first flop, 420 um away, was left at 73 fF with 1,087 ps of slew
+against the 320 ps limit, and placement ended at -50.9 ps on that path.
 ``build/mipgen/reports/scan_chains.rpt`` lists every chain in order, and
 ``scripts/scan_hold`` counts a saved stage's hold endpoints on scan links by
 clock branch. In run scan-01 the order took the links between gates from
@@ -648,7 +658,7 @@ folder that ``BLOCK_DIR`` names).
    * - ``place``
      - ``flow/place.tcl``
      - ``4_place.odb``, ``4_place.png``
-     - buffers ports and high-fanout nets, places for timing, stitches the scan chains and buffers their inputs, repairs design (fanout to 32 loads) and setup, legalizes
+     - buffers the scan inputs, the other ports and high-fanout nets, places for timing, stitches the scan chains, repairs design (fanout to 32 loads) and setup, legalizes
    * - ``cts``
      - ``flow/cts.tcl``, ``flow/clock_trunk.tcl``, ``flow/clock_balance.tcl``, ``flow/macro_clocks.tcl``, ``flow/scan_reorder.tcl``, ``flow/cts_repair.tcl``
      - ``5_1_tree.odb``, ``5_cts.odb``

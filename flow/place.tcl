@@ -10,7 +10,29 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # nets alone, so the scan enable would drive every flop unbuffered.
 unset_case_analysis [get_ports $test_ports]
 
-# Buffer the ports
+# Buffer the scan inputs at their pins
+# Make the buffers now, with no loads, and let the stitch hang each chain from
+# its buffer. The resizer lists its drivers once and never sees a buffer made
+# by database edits later, so repair_design had left the net to each chain's
+# first flop unbuffered. buffer_ports skips a port that drives only a buffer.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set port_buffer BUFx4_ASAP7_75t_L
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match $scan_in_pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set base [string trim [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _] _]
+  lassign [[lindex [$bterm getBPins] 0] getBoxes] box
+  add_buffer $port_buffer ${base}_buffer ${base}_buffered \
+    [expr {[$box xMax] + 2 * $dbu}] [$box yMin] [$bterm getNet] {}
+  incr port_buffers
+}
+global_connect
+puts "place: $port_buffers scan inputs buffered"
+
+# Buffer the other ports
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
 # Buffer the high-fanout enables before placing
@@ -23,26 +45,6 @@ global_placement -timing_driven -routability_driven -density $place_density -pad
 
 # Stitch the scan chains by location, ahead of repair so that their nets are buffered too
 source flow/scan_stitch.tcl
-
-# Buffer the scan inputs
-# The ports were buffered before the chains were stitched, so each scan input
-# would drive its chain's first flop straight from the pin.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set port_buffer BUFx4_ASAP7_75t_L
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  if {![string match $scan_in_pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} {
-    continue
-  }
-  set base [string trim [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _] _]
-  lassign [[lindex [$bterm getBPins] 0] getBoxes] box
-  add_buffer $port_buffer ${base}_buffer ${base}_buffered \
-    [expr {[$box xMax] + 2 * $dbu}] [$box yMin] [$bterm getNet] [[$bterm getNet] getITerms]
-  incr port_buffers
-}
-global_connect
-puts "place: $port_buffers scan inputs buffered"
 
 # Repair slew, load and fanout, then setup with ideal clocks
 estimate_parasitics -placement

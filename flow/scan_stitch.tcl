@@ -207,6 +207,23 @@ foreach clock [lrange $scan_clocks 1 end] {
   lappend chains [chain_order $units($clock) $scan_column_width]
 }
 
+# Begin each chain at its end nearer its scan input
+# Reversing a chain keeps every link, so the gate segments and their joins
+# are unchanged.
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  lassign [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBoxes] box
+  set pin_x [expr {[$box xMin] / double($dbu)}]
+  set pin_y [expr {[$box yMin] / double($dbu)}]
+  set order [lindex $chains $chain]
+  set distances {}
+  foreach unit [list [lindex $order 0] [lindex $order end]] {
+    lappend distances [expr {abs([lindex $unit 0] - $pin_x) + abs([lindex $unit 1] - $pin_y)}]
+  }
+  if {[lindex $distances 1] < [lindex $distances 0]} {
+    lset chains $chain [lreverse $order]
+  }
+}
+
 # Find or make the net on a flop's output
 proc output_net {inst} {
   set iterm [$inst findITerm QN]
@@ -223,6 +240,20 @@ set unused_ties {}
 set mixed_links 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+
+  # Start from the scan input's port buffer if there is one
+  set in_loads {}
+  foreach iterm [$in_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend in_loads $iterm
+    }
+  }
+  if {[llength $in_loads] == 1} {
+    set in_buffer [[lindex $in_loads 0] getInst]
+    if {[$in_buffer findITerm Y] ne "NULL" && [[$in_buffer findITerm Y] getNet] ne "NULL"} {
+      set in_net [[$in_buffer findITerm Y] getNet]
+    }
+  }
   set out_term [$block findBTerm "scan_out\[$chain\]"]
   set net $in_net
   set length 0

@@ -142,9 +142,13 @@ with its figure, cause and attempts. In short:
   guide, Stage margins). The check judges only the 500 worst endpoints at
   sign-off; a tree-stage gate copy is timed at placement as its original.
   In run signoff-11 the placement stage ended at -50.9 ps on one path, a
-  scan input to its chain's first flop over an unbuffered 73 fF net, which
-  the tree stage repairs; why placement's repair leaves that net unbuffered
-  was not analysed.
+  scan input to its chain's first flop over an unbuffered 73 fF net. The
+  scan input buffers were made after the stitch, too late for the resizer's
+  list of drivers, so `repair_design` never buffered those nets. They are
+  now made before the other ports are buffered, and each chain begins at its
+  end nearer its scan input (physical design guide, Scan chains). Run
+  place-05, placement from run signoff-11's grid database, then ends at
+  +101.0 ps with no slew misses.
 - The tree stage's hold repair stops with RSZ-0064 at the tail buffer's SRAM
   inputs at a hold margin of 21 ps (18 ps did not), and global route
   repairs them (runs margins-01 and signoff-10). Hold margins carry no
