@@ -626,3 +626,125 @@ proc report_clock_tree_slews {count report} {
   close $stream
   puts "check: [llength $rows] clock tree pins, slowest [format %.1f [lindex $rows 0 0]] ps at [lindex $rows 0 2]"
 }
+
+# Trunk tap above a clock pin
+# Walks back through the tree's buffers and gate copies. Returns the name of
+# the first trunk tap (PORT_tap_N), or of the port net where the clock has no
+# trunk.
+proc clock_tap_of {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {[regexp {_tap_\d+$} [$inst getName]]} {
+      return [$inst getName]
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return [$inst getName]
+    }
+  }
+}
+
+# Clock pins of the scan flops whose chain link comes from under another trunk tap
+# The link's data side is followed back through buffers (hold buffers among
+# them) to the flop that launches it.
+proc cross_tap_scan_captures {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set scan_in [$inst findITerm SI]
+    set clock [$inst findITerm CLK]
+    if {$scan_in eq "NULL" || $clock eq "NULL" || [$scan_in getNet] eq "NULL"} {
+      continue
+    }
+    set net [$scan_in getNet]
+    set launch ""
+    for {set depth 0} {$depth < 16 && $launch eq ""} {incr depth} {
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver $candidate
+          break
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set source [$driver getInst]
+      if {[$source findITerm CLK] ne "NULL"} {
+        set launch $source
+      } elseif {[string match BUF* [[$source getMaster] getName]] && [[$source findITerm A] getNet] ne "NULL"} {
+        set net [[$source findITerm A] getNet]
+      } else {
+        break
+      }
+    }
+    if {$launch eq ""} {
+      continue
+    }
+    if {[clock_tap_of [$launch findITerm CLK]] ne [clock_tap_of $clock]} {
+      lappend pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  return $pins
+}
+
+# A clock's hold uncertainty as the constraints set it
+proc sdc_hold_uncertainty {sdc_file clock} {
+  set stream [open $sdc_file]
+  set text [read $stream]
+  close $stream
+  if {![regexp "set_clock_uncertainty\\s+-hold\\s+(\\S+)\\s+\\\[get_clocks $clock\\\]" $text -> uncertainty]} {
+    error "no hold uncertainty for $clock in $sdc_file"
+  }
+  return $uncertainty
+}
+
+# Raise the hold uncertainty of the cross-tap scan captures by extra ps
+# Each clock pin keeps its own clock's uncertainty as the base. Returns the pins.
+# The pins are grouped by clock first, because each change of uncertainty
+# sends the next clock query through a new clock search.
+proc hold_cross_tap_links {sdc_file extra} {
+  set pins [cross_tap_scan_captures]
+  set by_clock {}
+  foreach pin $pins {
+    dict lappend by_clock [get_full_name [lindex [get_property $pin clocks] 0]] $pin
+  }
+  dict for {clock clock_pins} $by_clock {
+    set_clock_uncertainty -hold [expr {[sdc_hold_uncertainty $sdc_file $clock] + $extra}] $clock_pins
+  }
+  return $pins
+}
+
+# Write the registers and macros that the repairs give extra hold margin
+# One line per instance: tap_link for a scan capture under another tap than
+# its launching flop, macro for an SRAM.
+proc write_hold_classes {link_clock_pins path} {
+  set stream [open $path w]
+  puts $stream "instance\tclass"
+  foreach pin $link_clock_pins {
+    puts $stream "[get_full_name [get_cells -of_objects $pin]]\ttap_link"
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      puts $stream "[$inst getName]\tmacro"
+    }
+  }
+  close $stream
+  puts "check: [llength $link_clock_pins] tap links and their macros listed in $path"
+}

@@ -31,6 +31,18 @@ puts "cts: $tree_cells clock tree cells fixed in place"
 set setup_margin $setup_margin_ps(cts)
 set hold_margin $hold_margin_ps(cts)
 
+# Scan links between two trunk taps keep more hold margin, in this session only
+# A link whose flops hang under two taps shares only the trunk root, so
+# reconvergence credits 15 ps at FF and the rest of each branch, routed
+# apart, reaches the link whole. In run signoff-09 such links drifted up to
+# 21.7 ps from here to sign-off and every other judged endpoint 9.9 ps at most.
+set link_hold_extra $tap_link_hold_extra_ps(cts)
+set link_clock_pins [hold_cross_tap_links $sdc(func) $link_hold_extra]
+puts "cts: hold uncertainty raised by $link_hold_extra ps on [llength $link_clock_pins] cross-tap scan captures"
+
+# List the registers and macros that keep extra hold margin, for the drift check
+write_hold_classes $link_clock_pins $report_dir/hold_classes.tsv
+
 # Free the test controls, so that shift paths get hold repair too
 unset_case_analysis [get_ports $test_ports]
 
@@ -38,8 +50,11 @@ unset_case_analysis [get_ports $test_ports]
 repair_design
 set cells_before [llength [$block getInsts]]
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_utilization 80
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -max_utilization 80
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -max_utilization 80 -max_passes $hold_repair_passes
 set_case_analysis 0 [get_ports $test_ports]
+if {[llength $link_clock_pins]} {
+  unset_clock_uncertainty -hold $link_clock_pins
+}
 
 # Legalize
 detailed_placement

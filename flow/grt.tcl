@@ -18,7 +18,7 @@ set hold_margin $hold_margin_ps(grt)
 # 20 ps for every endpoint took in 7,683 endpoints, most of them scan links,
 # so the extra margin is set as hold uncertainty on the macros' clock pins,
 # in this session only.
-set macro_hold_extra 10
+set macro_hold_extra $macro_hold_extra_ps(grt)
 set stream [open $sdc(func)]
 set sdc_text [read $stream]
 close $stream
@@ -37,6 +37,13 @@ if {[llength $macro_clock_pins] != $macro_count} {
 set_clock_uncertainty -hold [expr {$clk_hold_uncertainty + $macro_hold_extra}] $macro_clock_pins
 puts "grt: hold uncertainty [expr {$clk_hold_uncertainty + $macro_hold_extra}] ps on [llength $macro_clock_pins] macro clock pins"
 
+# Scan links between two trunk taps keep more hold margin, as in the tree stage
+# In run signoff-09 they drifted up to 17.2 ps from here to sign-off and every
+# other judged endpoint 12.9 ps at most.
+set link_hold_extra $tap_link_hold_extra_ps(grt)
+set link_clock_pins [hold_cross_tap_links $sdc(func) $link_hold_extra]
+puts "grt: hold uncertainty raised by $link_hold_extra ps on [llength $link_clock_pins] cross-tap scan captures"
+
 # Route
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 pin_access
@@ -51,7 +58,7 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 set cells_before [llength [$block getInsts]]
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_utilization 80
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -max_utilization 80
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -max_utilization 80 -max_passes $hold_repair_passes
 set_case_analysis 0 [get_ports $test_ports]
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repaired.rpt
@@ -66,6 +73,9 @@ source $build_dir/6_grt_layer_rc.tcl
 
 # Reports and the stage's figures use the constraints' own uncertainty
 unset_clock_uncertainty -hold $macro_clock_pins
+if {[llength $link_clock_pins]} {
+  unset_clock_uncertainty -hold $link_clock_pins
+}
 puts "grt: [expr {[llength [$block getInsts]] - $cells_before}] cells added by setup and hold repair"
 estimate_parasitics -global_routing
 

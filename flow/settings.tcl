@@ -32,9 +32,11 @@ set mesh_pitch 21.6
 set stage_margin_table scripts/stage_drift/margins.csv
 set stream [open $stage_margin_table]
 foreach line [split [read $stream] \n] {
-  if {[regexp {^(\w+),[0-9]+,(-?[0-9.]+),(-?[0-9.]+)$} $line -> stage setup hold]} {
+  if {[regexp {^(\w+),[0-9]+,(-?[0-9.]+),(-?[0-9.]+),([0-9.]+),([0-9.]+)$} $line -> stage setup hold tap_link macro]} {
     set setup_margin_ps($stage) $setup
     set hold_margin_ps($stage) $hold
+    set tap_link_hold_extra_ps($stage) $tap_link
+    set macro_hold_extra_ps($stage) $macro
   }
 }
 close $stream
@@ -55,6 +57,15 @@ set slvt_share_limit 0.35
 # (limit 320), strung along M2 and M3, where the global-route estimate had
 # passed them with a 20% margin (Physical design guide, Stage settings).
 set max_fanout 32
+
+# Hold repair passes for the tree and global-route repairs
+# The resizer counts every endpoint that it visits towards -max_passes (10,000
+# by default) and checks the count only between sweeps. In run signoff-11 the
+# tree stage found 11,245 endpoints under its margin, so it made one sweep,
+# gave each driver on a path one buffer and stopped with RSZ-0064 (SRAM
+# inputs at -12.1 ps, scan links near 0). The limit stands far above any
+# sweep, and the repair still stops once a sweep inserts nothing.
+set hold_repair_passes 1000000
 
 # Register clock pin slew target for the tree and global-route stages, slow corner
 # Sign-off's limit is 60 ps at TT on the routed layout. Routed wires gave up to

@@ -1,4 +1,4 @@
-# The hold margins that run signoff-04's stages repaired to: the hold column of scripts/stage_drift/margins.csv at the run's commit e800858 (git show e800858:scripts/stage_drift/margins.csv)
-stage,hold_margin_ps
-cts,15
-grt,10
+# The hold margins that run signoff-04's stages repaired to: the hold column of scripts/stage_drift/margins.csv at the run's commit e800858 (git show e800858:scripts/stage_drift/margins.csv), and the SRAM inputs' extra at global route from flow/grt.tcl at that commit; no stage gave tap links extra margin
+stage,hold_margin_ps,tap_link_hold_extra_ps,macro_hold_extra_ps
+cts,15,0,0
+grt,10,0,10

@@ -26,6 +26,9 @@ SUMMARY_TOLERANCE_PS = 1.0
 COPY_PATTERN = re.compile(r"^(.*)_column\d+(/[^/]+)$")
 KEPT_TABLE = "stage_endpoints.tsv"
 KEPT_MARGINS = "stage_margins.csv"
+KEPT_CLASSES = "hold_classes.tsv"
+# Classes of instance that the repairs give extra hold margin, with their column in the margin tables
+EXTRA_CLASSES = {"tap_link": "tap_link_hold_extra_ps", "macro": "macro_hold_extra_ps"}
 # Stages whose own repair works to a hold margin. An endpoint that such a
 # repair left below the margin of its run shows no drift, or a negative one,
 # so hold drift there counts only endpoints at or above that margin.
@@ -171,6 +174,8 @@ class Run:
     def __init__(self, name):
         self.name = name
         self.repaired = {}
+        self.classes = {}
+        self.in_force = {}
         self.rows = {side: [] for side in SIDES}
         self.missing = {}
         self.copied = {}
@@ -205,6 +210,7 @@ class Run:
             raise CannotRun(f"run {Path(folder).name}: {path} is missing")
         run = cls(Path(folder).name)
         run.repaired = read_repair_margins(Path(folder) / KEPT_MARGINS)
+        run.classes = read_classes(Path(folder) / KEPT_CLASSES)
         lines = [line for line in path.read_text().splitlines() if not line.startswith("#")]
         for row in csv.DictReader(lines, delimiter="\t"):
             try:
@@ -221,28 +227,54 @@ class Run:
                 raise CannotRun(f"{path} holds no {side} endpoint")
         return run
 
-    def drifts(self, stage, side, floor=None):
-        """Stage slack less sign-off slack for each endpoint: what the stage promised and sign-off did not see."""
-        return [(at_stages[stage] - slack, endpoint, slack, at_stages[stage])
-                for endpoint, slack, at_stages in self.rows[side]
-                if at_stages[stage] is not None and (floor is None or at_stages[stage] >= floor)]
+    def extra(self, table, stage, endpoint):
+        """Extra hold margin that a table gives the endpoint's instance at a stage."""
+        kind = self.classes.get(endpoint.rpartition("/")[0])
+        return table[stage].get(kind, 0.0) if kind else 0.0
 
-    def short(self, stage, side, floor):
-        """Endpoints that the stage left below the floor."""
+    def floor(self, stage, side, endpoint):
+        """The hold margin that this run's stage repaired the endpoint to, below which its drift is not counted."""
+        if side != "hold" or stage not in HOLD_REPAIR_STAGES:
+            return None
+        return self.repaired[stage]["hold"] + self.extra(self.repaired, stage, endpoint)
+
+    def drifts(self, stage, side):
+        """Stage slack less sign-off slack for each endpoint: what the stage promised and sign-off did not see.
+
+        A hold endpoint that the margins in force give extra margin is judged by its drift less that extra."""
+        entries = []
+        for endpoint, slack, at_stages in self.rows[side]:
+            at_stage = at_stages[stage]
+            if at_stage is None:
+                continue
+            floor = self.floor(stage, side, endpoint)
+            if floor is not None and at_stage < floor:
+                continue
+            extra = self.extra(self.in_force, stage, endpoint) if side == "hold" else 0.0
+            entries.append((at_stage - slack - extra, endpoint, slack, at_stage))
+        return entries
+
+    def short(self, stage, side):
+        """Endpoints that the stage left below the margin that it repaired them to."""
         return [endpoint for endpoint, slack, at_stages in self.rows[side]
-                if floor is not None and at_stages[stage] is not None and at_stages[stage] < floor]
-
-    def floor(self, stage, side):
-        """The hold margin that this run's stage repaired to, below which its drift is not counted."""
-        return self.repaired[stage] if side == "hold" and stage in HOLD_REPAIR_STAGES else None
+                if at_stages[stage] is not None and self.floor(stage, side, endpoint) is not None
+                and at_stages[stage] < self.floor(stage, side, endpoint)]
 
     def write_margins(self, path):
         with path.open("w") as stream:
             stream.write(f"# Written by scripts/stage_drift/stage_drift.py --keep: the hold margins that run {self.name}'s stages repaired to\n")
-            stream.write("stage,hold_margin_ps\n")
+            stream.write("stage,hold_margin_ps," + ",".join(EXTRA_CLASSES.values()) + "\n")
             for stage in sorted(self.repaired):
-                stream.write(f"{stage},{self.repaired[stage]:g}\n")
+                values = self.repaired[stage]
+                stream.write(f"{stage},{values['hold']:g}," + ",".join(f"{values[kind]:g}" for kind in EXTRA_CLASSES) + "\n")
         say(f"repair margins kept in {path}")
+
+    def write_classes(self, path):
+        with path.open("w") as stream:
+            stream.write("instance\tclass\n")
+            for instance, kind in sorted(self.classes.items()):
+                stream.write(f"{instance}\t{kind}\n")
+        say(f"extra-margin classes kept in {path}")
 
     def write(self, path):
         path.parent.mkdir(parents=True, exist_ok=True)
@@ -257,20 +289,39 @@ class Run:
 
 
 def read_repair_margins(path):
-    """{stage: hold margin in ps} that a run's own repairs worked to."""
+    """{stage: {'hold': ps, class: extra ps}} that a run's own repairs worked to."""
     if not path.is_file():
         raise CannotRun(f"{path} is missing")
     lines = [line for line in path.read_text().splitlines() if line.strip() and not line.startswith("#")]
     repaired = {}
     for row in csv.DictReader(lines):
         try:
-            repaired[row["stage"].strip()] = float(row["hold_margin_ps"])
+            stage = row["stage"].strip()
+            repaired[stage] = {"hold": float(row["hold_margin_ps"])}
+            for kind, column in EXTRA_CLASSES.items():
+                repaired[stage][kind] = float(row[column])
         except (KeyError, TypeError, ValueError, AttributeError):
             raise CannotRun(f"{path}: cannot parse row {row}") from None
     for stage in HOLD_REPAIR_STAGES:
         if stage not in repaired:
             raise CannotRun(f"{path} has no {stage} row")
     return repaired
+
+
+def read_classes(path):
+    """{instance: class} of the instances that a run's repairs gave extra hold margin."""
+    if not path.is_file():
+        raise CannotRun(f"{path} is missing")
+    numbered = [(number, line) for number, line in enumerate(path.read_text().splitlines(), 1) if not line.startswith("#")]
+    if not numbered or numbered[0][1].split("\t") != ["instance", "class"]:
+        raise CannotRun(f"{path} does not begin with the line 'instance<TAB>class'")
+    classes = {}
+    for number, line in numbered[1:]:
+        fields = line.split("\t")
+        if len(fields) != 2 or fields[1] not in EXTRA_CLASSES:
+            raise CannotRun(f"{path}:{number}: cannot parse '{line}'")
+        classes[fields[0]] = fields[1]
+    return classes
 
 
 def read_margins(path):
@@ -296,6 +347,11 @@ def read_margins(path):
                     margins[stage][side] = float(value)
                 except ValueError:
                     margins[stage][side] = None
+            for kind, column in EXTRA_CLASSES.items():
+                try:
+                    margins[stage][kind] = float((row.get(column) or "").strip())
+                except ValueError:
+                    raise CannotRun(f"{path}: {stage} has no {column}") from None
     for stage in STAGES:
         if stage not in margins:
             raise CannotRun(f"{path} has no row for {stage}")
@@ -321,6 +377,7 @@ def main():
     parser.add_argument("--hold-count", default=500, type=int, help="worst hold endpoints at sign-off that are judged")
     parser.add_argument("--margins", default=HERE / "margins.csv", type=Path)
     parser.add_argument("--built-with", type=Path, help="margin table that this run's stages repaired to, by default --margins")
+    parser.add_argument("--classes", type=Path, help=f"this run's {KEPT_CLASSES}, by default in --reports")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--corners", default="SS,FF", help="sign-off's slow and fast corners, the flow's two")
     parser.add_argument("--report", default="build/mipgen/reports/stage_drift.rpt", type=Path)
@@ -364,15 +421,19 @@ def main():
             stages[stage] = read_stage_table(args.endpoints / f"{stage}.tsv")
         current = Run.measured(args.name, signoff, stages, counts)
         built_with = read_margins(args.built_with or args.margins)
-        current.repaired = {stage: built_with[stage]["hold"] for stage in HOLD_REPAIR_STAGES}
-        for stage, value in current.repaired.items():
-            if value is None:
+        current.repaired = {stage: {key: built_with[stage][key] for key in ["hold", *EXTRA_CLASSES]} for stage in HOLD_REPAIR_STAGES}
+        for stage, values in current.repaired.items():
+            if values["hold"] is None:
                 raise CannotRun(f"{args.built_with or args.margins} sets no {stage} hold margin")
+        current.classes = read_classes(args.classes or args.reports / KEPT_CLASSES)
         earlier = []
         for folder in args.runs:
             say(f"reading run {folder}")
             earlier.append(Run.kept(folder))
         runs = earlier + [current]
+        extras_in_force = {stage: {kind: margins[stage][kind] for kind in EXTRA_CLASSES} for stage in STAGES}
+        for run in runs:
+            run.in_force = extras_in_force
 
         # Sign-off's figures
         lines.append(f"Run {current.name}: sign-off slack in mode {args.mode}, ps")
@@ -421,8 +482,8 @@ def main():
             for stage in STAGES:
                 rank = margins[stage]["rank"]
                 for side in SIDES:
-                    drifts = [entry[0] for entry in run.drifts(stage, side, run.floor(stage, side))]
-                    short = len(run.short(stage, side, run.floor(stage, side)))
+                    drifts = [entry[0] for entry in run.drifts(stage, side)]
+                    short = len(run.short(stage, side))
                     margin = margins[stage][side]
                     if not drifts:
                         verdict = "FAIL"
@@ -440,8 +501,12 @@ def main():
                             verdict = "PASS"
                     figures_text = "".join(f"{text(percentile(drifts, each) if drifts else None):>8}" for each in PERCENTILES)
                     lines.append(f"  {stage:<7}{side:<7}{len(drifts):>6}{short:>6}{figures_text}{label(rank):>8}{text(margin, 0):>8}  {verdict}")
-            lines.append(f"  (short: hold endpoints that the stage left below the margin that it repaired to in this run, "
-                         + ", ".join(f"{stage} {run.repaired[stage]:g} ps" for stage in sorted(run.repaired)) + ", not counted in the drift)")
+            lines.append(f"  (short: hold endpoints that the stage left below the margin that it repaired them to in this run, "
+                         + ", ".join(f"{stage} {run.repaired[stage]['hold']:g} ps" for stage in sorted(run.repaired))
+                         + " and the extras of its tap links and macros, not counted; hold drift is judged less the extra"
+                         + " margin that the table gives an endpoint's instance, "
+                         + ", ".join(f"{stage} " + " and ".join(f"{kind} {extras_in_force[stage][kind]:g}" for kind in EXTRA_CLASSES)
+                                     for stage in sorted(HOLD_REPAIR_STAGES)) + " ps)")
             lines.append("")
 
         # The margin that covers every run listed
@@ -450,8 +515,8 @@ def main():
         for stage in STAGES:
             rank = margins[stage]["rank"]
             for side in SIDES:
-                judged = [percentile([entry[0] for entry in run.drifts(stage, side, run.floor(stage, side))], rank)
-                          if run.drifts(stage, side, run.floor(stage, side)) else None for run in runs]
+                judged = [percentile([entry[0] for entry in run.drifts(stage, side)], rank)
+                          if run.drifts(stage, side) else None for run in runs]
                 seen = [value for value in judged if value is not None]
                 cover = math.ceil(max(max(seen), 0.0)) if seen else None
                 lines.append(f"  {stage:<7}{side:<7}" + "".join(f"{text(value):>13}" for value in judged)
@@ -465,7 +530,7 @@ def main():
                 margin = margins[stage][side]
                 if margin is None:
                     continue
-                beyond = sorted((entry for entry in current.drifts(stage, side, current.floor(stage, side)) if entry[0] > margin), reverse=True)
+                beyond = sorted((entry for entry in current.drifts(stage, side) if entry[0] > margin), reverse=True)
                 lines.append(f"  {stage} {side}: {len(beyond)} of {len(current.rows[side])} beyond {margin:g} ps")
                 for drift, endpoint, slack, at_stage in beyond[:args.listed]:
                     lines.append(f"    {drift:7.1f}  {endpoint} (stage {at_stage:.1f}, sign-off {slack:.1f})")
@@ -474,6 +539,7 @@ def main():
         if args.keep:
             current.write(args.keep / KEPT_TABLE)
             current.write_margins(args.keep / KEPT_MARGINS)
+            current.write_classes(args.keep / KEPT_CLASSES)
     except CannotRun as error:
         faults.append(f"cannot run: {error}")
     except (OSError, ValueError, KeyError) as error:

@@ -56,13 +56,16 @@ for stage in stages:
     (folder / "reports" / f"{stage}_summary.txt").write_text(
         f"stage {stage}\nwns_ps {worst[stage]['max']:.1f}\ntns_ps 0.0\nhold_ps {worst[stage]['min']:.1f}\n")
     (folder / "build" / f"{['4_place', '5_cts', '6_grt'][stages.index(stage)]}.odb").write_text("")
+# The last 20 hold registers are tap links, and one macro stands beside them
+(folder / "reports" / "hold_classes.tsv").write_text(
+    "instance\tclass\n" + "".join(f"u_core.hold_reg[{i}]\ttap_link\n" for i in range(80, 100)) + "u_core.u_macro\tmacro\n")
 PYTHON
 }
 
 # Write a margins file: percentile, then setup and hold at place, cts and grt
 make_margins() {
   local file=$1 rank=$2
-  printf 'stage,percentile,setup_margin_ps,hold_margin_ps\nplace,%s,%s,%s\ncts,%s,%s,%s\ngrt,%s,%s,%s\n' \
+  printf 'stage,percentile,setup_margin_ps,hold_margin_ps,tap_link_hold_extra_ps,macro_hold_extra_ps\nplace,%s,%s,%s,0,0\ncts,%s,%s,%s,0,0\ngrt,%s,%s,%s,0,0\n' \
     "$rank" "$3" "$6" "$rank" "$4" "$7" "$rank" "$5" "$8" > "$file"
 }
 
@@ -77,6 +80,9 @@ make_margins "$work/unset.csv" 99 unset 10 5 30 10 8
 make_margins "$work/wide.csv" 99 40 10 5 30 10 8
 make_margins "$work/worst.csv" 100 20 10 5 30 10 8
 printf 'stage,setup_margin_ps,hold_margin_ps\nplace,20,30\ncts,10,10\ngrt,5,8\n' > "$work/no_rank.csv"
+# Tap links keep 2 ps more at global route, which brings its judged p99 hold drift to 6.2 ps
+sed 's/^grt,\(.*\),0,0$/grt,\1,2,0/' "$work/small_hold.csv" > "$work/tap_link.csv"
+printf 'stage,percentile,setup_margin_ps,hold_margin_ps\nplace,99,20,30\ncts,99,10,10\ngrt,99,5,8\n' > "$work/no_extra.csv"
 # Margins that the made-up runs' stages repaired to: none, and a tree hold margin of 10 ps
 make_margins "$work/built.csv" 99 0 0 0 0 0 0
 make_margins "$work/built_cts.csv" 99 0 0 0 0 10 0
@@ -117,6 +123,10 @@ $check --name early_run --reports "$work/early_run/reports" --signoff "$work/ear
   --keep "$work/kept/early_run" > "$work/early_run.log" 2>&1
 cp -r "$work/kept/early_run" "$work/kept/unmarked_run"
 rm "$work/kept/unmarked_run/stage_margins.csv"
+cp -r "$work/kept/early_run" "$work/kept/unclassed_run"
+rm "$work/kept/unclassed_run/hold_classes.tsv"
+cp -r "$work/final" "$work/garbled_classes"
+echo "u_core.hold_reg[3]	fast_link" >> "$work/garbled_classes/reports/hold_classes.tsv"
 
 passed=0
 failed=0
@@ -152,6 +162,10 @@ expect "earlier run covered" 0 "^stage_drift: PASS" "$work/final" "$work/wide.cs
 expect "earlier run not kept" 1 "^FAIL cannot run: run missing_run: .*stage_endpoints.tsv is missing" "$work/final" "$work/wide.csv" "$work/kept/missing_run"
 expect "hold left short by the repair not counted" 0 "^  cts    hold       55    45     7.2" "$work/final" "$work/good.csv" --built-with "$work/built_cts.csv"
 expect "earlier run without its repair margins" 1 "^FAIL cannot run: .*unmarked_run/stage_margins.csv is missing" "$work/final" "$work/wide.csv" "$work/kept/unmarked_run"
+expect "tap link judged less its extra" 0 "^  grt    hold      100     0     3.9     5.8     5.9     6.2     6.3     p99       7  PASS" "$work/final" "$work/tap_link.csv"
+expect "extra margin column missing" 1 "^FAIL cannot run: .*place has no tap_link_hold_extra_ps" "$work/final" "$work/no_extra.csv"
+expect "earlier run without its classes" 1 "^FAIL cannot run: .*unclassed_run/hold_classes.tsv is missing" "$work/final" "$work/wide.csv" "$work/kept/unclassed_run"
+expect "unparsed class line" 1 "^FAIL cannot run: .*hold_classes.tsv:23: cannot parse" "$work/garbled_classes" "$work/good.csv"
 expect "stage table missing" 1 "^FAIL cannot run: .*cts.tsv is missing" "$work/no_cts" "$work/good.csv"
 expect "sign-off corner missing" 1 "^FAIL cannot run: .*FF/sta.tsv is missing" "$work/no_corner" "$work/good.csv"
 expect "sign-off worst not stated" 1 "^FAIL cannot run: .*SS/sta.tsv states no worst min slack" "$work/unstated" "$work/good.csv"
