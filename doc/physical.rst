@@ -1174,14 +1174,17 @@ that the ``stage-drift`` check judges. The margins in force are:
    * - cts
      - placement, propagated clocks
      - 61 ps
-     - 21 ps
+     - 10 ps, and 22 ps on tap links
    * - grt
      - global routes
      - 44 ps
-     - 17 ps, and 27 ps at the SRAM inputs
+     - 12 ps, 17 ps on tap links and 22 ps at the SRAM inputs
 
-The SRAM inputs keep 10 ps more hold margin at grt, set in that session
-alone as extra hold uncertainty on the twelve macros' clock pins. In run
+A tap link is a scan link whose two flops hang under different trunk taps
+(Hold margins below). The SRAM inputs keep 10 ps more hold margin at grt.
+Both extras are set in the repairing session alone, as extra hold
+uncertainty on the capturing flops' or the twelve macros' clock pins, and
+the stage's figures and reports use the constraints' own uncertainty. In run
 signoff-03 the tail buffer's SRAM inputs lost about 10 ps of hold from
 global route to the routed extraction and ended at +0.02 ps. A first
 attempt of run signoff-04 with 20 ps for every endpoint took in 7,683
@@ -1201,19 +1204,68 @@ sign-off slack.
 Each margin covers the 99th percentile (nearest rank) of that drift. A
 setup margin is the largest 99th percentile of runs signoff-04 to -09 and
 retimed-10 plus 10%, rounded up to a whole ps; the 10% is for the spread from one run to
-the next. A hold margin is the largest 99th percentile rounded up, without
-the 10%: at 23 ps the tree stage's hold repair on run signoff-09's tree took
-in 12,791 endpoints (6,787 at 18 ps), inserted 13,521 buffers (8,532) and
-stopped with RSZ-0064 and the tail buffer's SRAM inputs 15.7 ps short of
-zero, where at 18 ps it met its margin everywhere (run margins-01). Hold
-margins have no headroom for that spread: between runs signoff-08 and -09
-the tree-stage hold drift rose by 4.8 ps. The worst endpoint is not the basis, for
+the next. A hold margin is the largest 99th percentile of the runs on the
+present clock structure, rounded up, without the 10% (Hold margins). Hold
+margins have no headroom for the spread from one run to the next: between
+runs signoff-08 and -09 the tree-stage hold drift rose by 4.8 ps. The worst endpoint is not the basis, for
 three reasons. It is a single path (the worst placement drift was 92.7,
 260.0, 251.1 and 162.5 ps in runs signoff-04 to -07). A margin applies to
 every endpoint of the stage. And the routed repair mends setup and hold
 again on its own extraction, which matches sign-off's, so an endpoint
 beyond the percentile that misses there is repaired before sign-off. The
 check lists such endpoints by name.
+
+Hold margins
+~~~~~~~~~~~~
+
+The hold margins of the tree and global-route stages come from runs
+signoff-09, retimed-10 (run signoff-10's stage databases) and signoff-11,
+which are the runs on the present clock structure: the clock entry
+buffers, the trunk with its taps, and a copy of each clock gate in every
+trunk column. Runs signoff-04 to -08 had no taps or gate copies, so their
+scan links hung under other branches and their drift does not describe the
+present tree. They stay in ``runs/`` but not in ``DRIFT_RUNS``.
+
+Two rules shape the figures. Hold drift is counted only on endpoints that
+the stage left at or above the margin that it repaired them to in that run
+(each kept run's ``stage_margins.csv``), because an endpoint that the
+repair left short shows no drift. In runs signoff-10 and -11 the tree
+stage's repair stopped after one sweep (RSZ-0064) and left the credit
+queue links at -1 to +2 ps, so their unfiltered tree drift read low (9.4
+and 6.9 ps). And a tap link is judged by its drift less its extra margin.
+In run signoff-09 the 90 tap links among the judged hold endpoints drifted
+up to 21.7 ps at the tree stage, where the rest drifted 9.9 ps at most,
+because the two flops share only the trunk root and the routed branches of
+two taps differ in coupling and layers in ways that neither estimate sees
+(run hold-01). The reorder of the chains along the tree leaves 24 such
+links (run reorder-01), and each keeps 12 ps more at the tree stage and
+5 ps more at global route, the worst tap link drift less the rest's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - p99, signoff-09
+     - p99, retimed-10
+     - p99, signoff-11
+     - Margin
+   * - cts hold
+     - 9.5 ps (335 counted, 165 short)
+     - 5.6 ps (129, 371)
+     - 9.1 ps (127, 373)
+     - 10 ps
+   * - grt hold
+     - 11.4 ps (499, 1)
+     - 9.5 ps (481, 19)
+     - 6.2 ps (485, 15)
+     - 12 ps
+
+Each margin is the largest of these rounded up to a whole ps, as for
+setup but without the 10%. The margins before this change were 21 and
+17 ps, which a scan link under one leaf (about 18 ps of hold at FF with no
+buffer) could not meet, so the tree stage buffered nearly every link. The
+figures are from ``scripts/stage_drift/stage_drift.py`` on the kept tables
+of the three runs.
 
 Port-path share at placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1423,6 +1475,10 @@ The margins have changed with the runs:
      - 130, 61 and 44 ps, the port-path share in the placement estimate
      - 53, 21 and 17 ps (27 ps at the SRAM inputs)
      - p99 endpoint drift of signoff-04 to -09 and retimed-10, plus 10% on setup, never below the margin repaired to
+   * - in force, release 1.2
+     - 130, 61 and 44 ps
+     - 53, 10 and 12 ps (22 and 17 ps on tap links, 22 ps at the SRAM inputs)
+     - setup as before; hold from the p99 drift of signoff-09, retimed-10 and signoff-11, counted on endpoints left at their margin, tap links and SRAM inputs less their extra
 
 Worst slack against worst slack hides the endpoints that drift further. In
 run signoff-05 the outputs ``m_axi_wvalid`` and ``m_axi_rready``, on paths
