@@ -29,6 +29,7 @@ step "early sign-off on the placed design" \
 step "floorplan and scan targets" make check-floorplan
 step "floorplan check on a damaged design" make test-check-floorplan
 step "equivalence chain check on bad inputs" make test-rtl-chain
+step "stage drift check on made-up runs" make test-stage-drift
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -48,6 +48,7 @@ step "clock tree slew at every pin" make clock-slew
 step "RC correlation" make rc-correlation
 step "stage margins" make stage-drift
 step "hand-off views read back" make views-check
+step "power split by unit and group" make power-breakdown
 
 echo "signoff.sh: $passed passed, $failed failed"
 for name in "${failures[@]}"; do
