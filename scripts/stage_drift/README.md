@@ -57,6 +57,19 @@ left out in the `short` column. Each kept run holds the margins that its
 stages repaired to in `stage_margins.csv`, and the run being judged takes
 them from `--built-with`, by default the margin table itself.
 
+The repairs give two kinds of endpoint more hold margin than the rest: the
+scan links whose flops hang under two trunk taps (tap links) and the SRAM
+inputs, by the last two columns of the margin table. Such an endpoint is
+judged by its drift less the extra that the table in force gives it, and is
+left out as short below its own run's margin plus that run's extra. The
+tree stage lists the instances of both kinds in
+`build/mipgen/reports/hold_classes.tsv`, one `instance<TAB>class` line
+each, and a kept run holds its own list. For runs kept before the stages
+wrote the list, `scripts/stage_drift/hold_classes.tcl` writes it from the
+run's `5_cts.odb`:
+
+    CLASS_DB=path/to/5_cts.odb CLASS_OUT=runs/NAME/hold_classes.tsv openroad -no_init -exit scripts/stage_drift/hold_classes.tcl
+
 ## Margins and the rule
 
 Each margin covers the 99th percentile of endpoint drift. The margin is the
@@ -156,10 +169,11 @@ comment in each file says.
 
 `make test-stage-drift` builds small runs from written figures and passes
 only if the check passes on margins that cover the drift and reads the
-percentiles right and leaves out the hold endpoints that a repair left
-short, and fails on a margin below the drift of this run or of
+percentiles right, leaves out the hold endpoints that a repair left short
+and judges a tap link less its extra, and fails on a margin below the drift of this run or of
 an earlier run, on an unset margin or percentile, on a missing stage table,
-an earlier run's missing repair margins,
+an earlier run's missing repair margins or classes, a margin table without
+the extras' columns, a class line that cannot be read,
 sign-off table, sign-off report, stage database or earlier run, on a line
 that cannot be read, on an endpoint that a stage did not time, on a session
 whose worst slack is not the stage's, and on a session that fails or cannot
