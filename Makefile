@@ -23,9 +23,9 @@ unit:
 	$(PYTHON) tests/unit/filter/run_filter_test.py
 	$(PYTHON) tests/unit/format/run.py
 
-# Lock, design and bench checks, as CI runs them
+# Lock, design, bench, mutants and coverage checks, as CI runs them
 signoff-quick:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/quick
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/quick
 
 # Layout to GDS, the whole sign-off and the project's own checks (SIGNOFF_RECORD=1 records the run)
 signoff:

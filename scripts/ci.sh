@@ -21,8 +21,8 @@ step() {
   fi
 }
 
-step "sign-off of lock, design, bench and mutants" \
-  signoff run $config --only lock,design,bench,mutants --out build/signoff/ci-function
+step "sign-off of lock, design, bench, mutants and coverage" \
+  signoff run $config --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 step "flow through placement" make place
 step "early sign-off on the placed design" \
   signoff run $config --early build/mipgen/4_place.odb --out build/signoff/ci-early

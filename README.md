@@ -93,7 +93,7 @@ Icarus Verilog and KLayout, the ASAP7 platform in `$FLOW_HOME`, and Python 3.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the landing checks: sign-off of lock, design, bench and mutants, the flow through placement, the early sign-off of the placed design, the floorplan check, and the tests of the equivalence chain and stage drift checks |
+| `make ci` | the landing checks: sign-off of lock, design, bench, mutants and coverage, the flow through placement, the early sign-off of the placed design, the floorplan check, and the tests of the equivalence chain and stage drift checks |
 | `make signoff` | the layout from RTL to GDS and the hand-off views, `signoff run signoff/mipgen.toml` with every check, then the project's own checks (`SIGNOFF_RECORD=1` writes `runs/signoff.csv`) |
 | `make place`, `make grt`, `make final`, `make gds`, `make views` | the flow up to a stage, into `build/mipgen` |
 | `make views-check` | reads the hand-off views into a one-instance top per corner as integration would, and checks the outline, the pin edges and the port timing on the block's budgets (`VIEWS_DIR` names other views; `make test-views-check` tests the check) |
