@@ -34,11 +34,13 @@ below and in `signoff/pending`.
 
 Figures come from run signoff-11: `SIGNOFF_RECORD=1 make signoff` on a
 clean clone with an empty build folder at commit 56f870d (20:37 to 23:31
-on 2026-12-28, one pass). The RTL is that of the freeze (commit 30d146a).
-The commits after 56f870d change the stage-drift check, `signoff/pending`,
-`DRIFT_RUNS`, documents and run records, which no stage of the run and no
-check of sign-off reads; the stage-drift check and the release run ran on
-the same build at commit 390dd2a.
+on 2026-12-28, one pass), whose flow built and signed off release 1.1,
+released at commit 6a58704. The RTL is that of the freeze (commit 30d146a).
+The later changes to `flow/place.tcl`, `flow/scan_stitch.tcl`,
+`flow/cts.tcl`, `flow/scan_reorder.tcl`, `flow/cts_repair.tcl`,
+`flow/grt.tcl`, `flow/settings.tcl`, `scripts/stage_drift/margins.csv`
+(hold margins of 10 and 12 ps) and `signoff/mipgen.toml` (the goal of
+15,900 um2 of standard-cell area) have not been run to sign-off.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
@@ -53,7 +55,7 @@ the same build at commit 390dd2a.
 | DRC (the flow's KLayout deck) | no new rule broken | pass | signoff-11 |
 | Routing and LVS | no open, short or marker | pass; the router left no marker | signoff-11 |
 | Equivalence to the RTL | every register, output and macro input | pass: sign-off's rtl check, 7 of 7 items, and its equiv check against the synthesized netlist | signoff-11 |
-| Source texels per clock per lane | 1.9 or more | 2.013 at one lane | signoff-11 bench |
+| Source texels per clock per lane | 1.9 or more | 2.013 at one lane, in pass 0 of a 1024x4 RGBA8 texture, with every READY and memory VALID high and 2 clk cycles of read and write latency | signoff-11 bench |
 | Write response to dependent read | 5 cycles or fewer | 3 cycles in every run | signoff-11 bench |
 | Coverage, lines and branches | 90% | 99.2% and 98.8% | signoff-11 |
 | Mutants, all and control | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 | signoff-11 |
@@ -68,7 +70,7 @@ the same build at commit 390dd2a.
 | Clock tree slew at every pin, each mode and corner | 60 ps | pass: 57.1 ps at SS, 56.4 ps at FF (leaf buffer inputs), registers 42.2 ps (SS) | signoff-11 |
 | RC correlation, total capacitance M2 to M7 | within 5% | pass: within 2.2% (M7 +0.5% on 1,099 um, from the global route's own neighbour share) | signoff-11 |
 | RC correlation, global-route slack | 95% of 500 endpoints within 25 ps | pass: 99.0% within 25 ps | signoff-11 |
-| Stage margins cover the endpoint drift to sign-off | p99 within the margin | pass with the check of commit 390dd2a on the run's tables: setup 87.1, 38.4 and 17.8 ps against 130, 61 and 44 ps, hold 32.9, 6.9 and 11.0 ps against 53, 21 and 17 ps; in the run the check stopped on one gate copy untimed at placement | signoff-11 |
+| Stage margins cover the endpoint drift to sign-off | p99 within the margin | pass with the check of commit 390dd2a on the run's tables: setup 87.1, 38.4 and 17.8 ps against 130, 61 and 44 ps, hold 32.9, 6.9 and 11.0 ps against 53, 21 and 17 ps, the margins that built the run; the hold margins in force, 10 and 12 ps, have not been run to sign-off; in the run the check stopped on one gate copy untimed at placement | signoff-11 |
 
 RTL freeze is declared at commit 30d146a (see `runs/rtl-freeze.rst`): 104,794
 synthesized cells of 13,356 um2, a die of 406.08 x 101.52 um (41,225 um2)
@@ -149,10 +151,12 @@ with its figure, cause and attempts. In short:
   end nearer its scan input (physical design guide, Scan chains). Run
   place-05, placement from run signoff-11's grid database, then ends at
   +101.0 ps with no slew misses.
-- The tree stage's hold repair stops with RSZ-0064 at the tail buffer's SRAM
-  inputs at a hold margin of 21 ps (18 ps did not), and global route
-  repairs them (runs margins-01 and signoff-10). Hold margins carry no
-  headroom beyond the largest p99 drift.
+- The hold margins in force, 10 ps at the tree stage and 12 ps at global
+  route, have not been run to sign-off. Run signoff-11 was built and judged
+  at 21 and 17 ps, and run grt-01 stops at global route.
+- Standard-cell area: 16,344.5 um2 in run signoff-11 against the goal of
+  15,900 um2, since its hold repair added 13,187 buffers (physical design
+  guide, Hold margins). Run grt-01 reached 15,556 um2 at global route.
 - The routed repair's full reroute (taken when an incremental route stops
   with DRT-1231) left 245 spacing markers of the tree's non-default rule
   against the rails in run signoff-09, which no check judges; runs
