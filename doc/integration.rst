@@ -180,7 +180,7 @@ what each one clears, and the table repeats it for planning.
    * - ``rst_n``
      - 5 ``hclk`` cycles and 3 ``clk`` cycles, with both clocks running
      - together with the interconnect's reset of this AXI port
-     - clears the core and both AXI channels, and the AXI VALID and READY outputs fall in the same cycle. A pending or running job completes with ERROR 6 and raises ``irq``. The descriptor registers and IRQ_ENABLE are kept.
+     - clears the core and both AXI channels, and the AXI VALID and READY outputs fall in the same cycle. A pending or running job completes with ERROR 6 within 4 ``hclk`` cycles and raises ``irq``. The descriptor registers and IRQ_ENABLE are kept, and so are DONE and ERROR unless a job is pending.
    * - ``hresetn``
      - 3 ``hclk`` cycles
      - from the fabric's reset synchronizer, so that it changes only after ``hclk`` edges
@@ -204,7 +204,8 @@ A reset sequence at power-up or for the whole cluster runs as follows:
    cycles (6 ns).
 #. Release the two in either order. While the core is still in reset, as
    seen from ``hclk``, STATUS.BUSY reads 1 and a START gets an ERROR
-   response, so software must read BUSY as 0 before the first START.
+   response. BUSY reads 0 only after the core has left reset, so software
+   must read BUSY as 0 before the first START.
 
 While ``scan_mode`` is 1 the core reset synchronizer is held inactive, so
 ``rst_n`` has no effect in test.
@@ -236,8 +237,9 @@ AHB-Lite subordinate and interrupt
 The subordinate decodes 12 address bits, and your decoder drives
 ``ahb_hsel``. Only word transfers are accepted, and ``ahb_haddr[1:0]`` and
 ``ahb_htrans[0]`` are not connected inside the block. ``irq`` is a level
-in the ``hclk`` domain and stays high until software writes 1 to
-STATUS.DONE or clears CONTROL.IRQ_ENABLE.
+in the ``hclk`` domain, the AND of STATUS.DONE and CONTROL.IRQ_ENABLE in
+the same cycle, so it stays high until software writes 1 to STATUS.DONE or
+clears CONTROL.IRQ_ENABLE.
 
 Power
 -----

@@ -91,7 +91,7 @@ Ports
      - out
      - 1
      - ``hclk``
-     - level interrupt, STATUS.DONE and CONTROL.IRQ_ENABLE
+     - level interrupt, the AND of STATUS.DONE and CONTROL.IRQ_ENABLE in the same cycle
    * - ``m_axi_arvalid``, ``m_axi_arready``
      - out, in
      - 1, 1
@@ -158,7 +158,8 @@ Bursts are INCR of full 32-byte beats (AxSIZE and AxBURST take their
 defaults), at most 16 beats, and never cross a 4 KiB boundary. Every AXI
 output comes from a register, and the VALID and READY outputs then pass the
 reset gate (see Resets). ``m_axi_rlast`` is checked against the burst
-length, and a mismatch is taken as a read error.
+length. A mismatch is taken as a read error, and the burst still ends after
+ARLEN+1 beats.
 
 Registers
 ---------
@@ -166,7 +167,8 @@ Registers
 Registers are 32 bits wide at word addresses. Only word transfers are
 accepted. A transfer with ``ahb_hsize`` other than 2 gets an ERROR response
 and changes nothing. Reads of addresses not listed return 0, and writes to
-them are ignored, both with OKAY.
+them are ignored, both with OKAY. Writes to CAPABILITY and to the read-only
+bits of STATUS are ignored with OKAY, also while BUSY is 1.
 
 .. list-table::
    :header-rows: 1
@@ -230,9 +232,14 @@ A write of START while STATUS.BUSY is 0 starts a job. START has an address
 of its own, so that the response to it follows from the address phase. The
 descriptor registers are copied into a launch register, and STATUS.BUSY
 reads 1 from the next cycle. BUSY falls only when the job has completed
-and the core has gone idle. The job then sets STATUS.DONE and ERROR, and
-``irq`` rises if IRQ_ENABLE is 1. A new START may be written from the
-interrupt handler, because DONE is set only after BUSY has fallen.
+and the core has gone idle, at the ``hclk`` edge at which the job sets
+STATUS.DONE and ERROR, and ``irq`` rises then if IRQ_ENABLE is 1. That edge
+comes at most 20 ``hclk`` cycles after the last AXI response of the job, or
+at most 22 ``hclk`` cycles after START for a job that makes no AXI transfer
+(a rejected job or a 1x1 level 0). Both bounds assume that ``clk`` runs at
+least twice as fast as ``hclk``, as the rated clocks do. A new START may be
+written from the interrupt handler, because BUSY reads 0 once the job has
+set DONE.
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +263,7 @@ interrupt handler, because DONE is set only after BUSY has fallen.
 
 Several faults are reported by the lowest code. With FORMAT above 4 the
 row length is undefined, so the pitch is not compared with it. A rejected job (codes 1 to
-3) writes nothing. After codes 4 and 5 the contents of the destination are
+3) writes nothing. After codes 4 to 6 the contents of the destination are
 undefined. The engine does not check that the source and the destination
 overlap, nor that the chain stays below 2^40.
 
@@ -282,6 +289,8 @@ Requests that meet
      - DONE stays set (the completion wins)
    * - a job completes while ``hresetn`` is asserted
      - the completion is consumed silently; DONE and ``irq`` stay 0, and BUSY reads 1 until the core is idle
+   * - ``rst_n`` falls while a job's completion crosses to ``hclk``
+     - one completion, with ERROR 6 or the job's own code
    * - tail buffer read and write of one word in one cycle
      - the write is done first, and the read waits a cycle
    * - read of a level row whose write response is outstanding
@@ -289,7 +298,7 @@ Requests that meet
    * - R or B beats that arrive while ``rst_n`` is asserted
      - not accepted (READY is 0); ``rst_n`` must be asserted with the interconnect's reset of the port
    * - an error response in mid-burst
-     - the burst is still taken to its end, outstanding bursts are finished (writes with zero strobes), then the job completes
+     - the burst is still taken to its end, outstanding bursts are finished (writes with zero strobes), then the job completes. A new write burst can still appear on AW up to the second ``clk`` edge after the error response, and a new read burst on AR only up to the edge of the error response itself. Requests already held in the AR and AW port registers and skid buffers (up to three reads and one write) still leave the block, and W beats already held in the W output register and skid buffer (up to three) keep their strobes.
 
 Resets
 ------
@@ -308,27 +317,29 @@ Resets
    * - ``rst_n``
      - 5 ``hclk`` cycles and 3 ``clk`` cycles, with both clocks running
      - the whole core, both AXI channels, the handshakes with the fabric
-     - the descriptor registers, IRQ_ENABLE
+     - the descriptor registers, IRQ_ENABLE, and DONE and ERROR unless a job is pending
 
 While ``hresetn`` is low, transfers are ignored. ``ahb_hreadyout`` is high
 from the first ``hclk`` edge at which ``hresetn`` is low, because the
 response state has a synchronous reset. In the first cycle of the reset,
 before that edge, it still shows the response of the transfer in its data
-phase, which is low in the first cycle of an ERROR. The first transfer
-after the release is accepted. A job that was running goes on, BUSY reads 1
-until it ends, and its completion after the reset sets DONE as usual (or is
-consumed silently while the reset is still low).
+phase (low in the first cycle of an ERROR), with its read data, but a write
+in that data phase is ignored. The first transfer after the release is
+accepted. A job that was running goes on, BUSY reads 1 until it ends, and
+its completion after the reset sets DONE as usual (or is consumed silently
+while the reset is still low).
 
 When ``rst_n`` falls, the AXI VALID and READY outputs fall in the same
 cycle, and no handshake completes at the pins until the reset has been
 released. A job that was pending or running completes with ERROR 6 and
-raises ``irq``, and it never runs after the reset. In this case DONE is set
-while BUSY still reads 1, and a START from the interrupt handler gets ERROR
-until the core has left reset. While the core is in
-reset, as seen from ``hclk``, BUSY reads 1 and a START gets ERROR. The
-minimum length of ``rst_n`` covers two ``hclk`` synchronizer stages, the
-withdrawal of the launch request, and the core's own synchronizer. The
-first AXI transfer after release can be issued in the third ``clk`` cycle.
+raises ``irq``, and it never runs after the reset. DONE and ERROR 6 are set
+within 4 ``hclk`` cycles of ``rst_n`` falling, while BUSY still reads 1, and
+a START from the interrupt handler gets ERROR until the core has left reset.
+While the core is in reset, as seen from ``hclk``, BUSY reads 1 and a START
+gets ERROR. BUSY reads 0 only after the core has left reset. The minimum
+length of ``rst_n`` covers two ``hclk`` synchronizer stages, the withdrawal
+of the launch request, and the core's own synchronizer. The first AXI
+transfer after release can be issued in the third ``clk`` cycle.
 
 The core leaves reset at the second rising edge of ``clk`` after ``rst_n``
 rises. From that edge until the next START that passes the descriptor
