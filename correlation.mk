@@ -10,7 +10,7 @@ RC_LAYER_RC ?= build/mipgen/6_grt_layer_rc.tcl
 RC_CORRECTED ?= $(RC_WORK)/layer_rc.tcl
 CORRELATION_LOGS ?= build/mipgen/logs
 # Earlier runs for the drift tables, each a folder kept with 'make stage-drift DRIFT_KEEP=folder'
-DRIFT_RUNS ?= runs/signoff-09 runs/retimed-10 runs/signoff-11
+DRIFT_RUNS ?= runs/signoff-09 runs/retimed-10 runs/signoff-11 runs/signoff-12
 DRIFT_KEEP ?=
 DRIFT_SESSIONS ?= 3
 
