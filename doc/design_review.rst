@@ -9,10 +9,12 @@ review of the clock structure for the outline, the last mutant and the stage
 margins, held before their scripts were written, and DR21 to DR23 record the
 layer RC, split extraction and hand-off view faults found on run
 signoff-08. DR24 and DR25 record the placement drift of the port paths
-found on run signoff-10 and the port driver in the hand-off timing models. The last column names the
+found on run signoff-10 and the port driver in the hand-off timing models.
+DR26 to DR30 are the review of the release 1.2 plan for hold buffering, and
+DR31 to DR36 record the findings of that work. The last column names the
 test or run that covers the case and its outcome on the present design. The
-bench runs named there are those of run signoff-11, the release 1.1 build
-(sign-off's bench check, 16 of 16 items passed at commit 56f870d, whose RTL
+bench runs named there are those of run signoff-12, the release 1.2 build
+(sign-off's bench check, 16 of 16 items passed at commit fd8bd94, whose RTL
 is that of the freeze, commit 30d146a), and the Murphi models were run with
 ``make model`` at commit 0223ba5, with the same RTL.
 
@@ -299,7 +301,8 @@ is that of the freeze, commit 30d146a), and the Murphi models were run with
      - run retimed-10 (run signoff-10's placement timed with the share:
        p99 85.9 ps); run signoff-11: stage margins covered at every stage
        (placement setup p99 87.1 ps against 130 ps), sign-off setup
-       +40.8 ps
+       +40.8 ps; run signoff-12: placement setup p99 78.9 ps, sign-off
+       setup +44.5 ps
    * - DR25
      - ``write_timing_model`` counted the clock port's driving cell into
        every arc of the hand-off timing models: OpenSTA keeps a driving
@@ -310,5 +313,119 @@ is that of the freeze, commit 30d146a), and the Murphi models were run with
      - ``flow/views.tcl`` reads the constraints with ``set_driving_cell``
        left out and stops if there was none to leave out.
      - on run signoff-10's layout the FF model's clock-to-output of
-       ``m_axi_awvalid`` fell from 494.6 to 490.3 ps; run signoff-11:
-       views read back at SS, TT and FF (0 misses)
+       ``m_axi_awvalid`` fell from 494.6 to 490.3 ps; runs signoff-11 and
+       -12: views read back at SS, TT and FF (0 misses)
+   * - DR26
+     - The stage-drift check judges every run in ``DRIFT_RUNS`` against
+       ``margins.csv``. A placement setup margin of 95 ps fails runs
+       signoff-07 to -09 (109.7, 117.2 and 120.1 ps), and a tree hold margin
+       of about 11 ps fails six earlier runs (12.3 to 20.8 ps).
+     - high
+     - Each hold margin names its run set (signoff-09, retimed-10 and
+       signoff-11, the present clock structure) and the reason for leaving
+       runs signoff-04 to -08 out, in the Physical design guide, Hold
+       margins. ``DRIFT_RUNS`` changed in the same commit (98c61af). Setup
+       margins stay.
+     - ``stage_drift.py`` on the kept tables of the three runs with the new
+       table: pass; stage-drift check of run signoff-12 on its own tables
+       at 10 and 12 ps: pass
+   * - DR27
+     - Runs signoff-10 and -11 read a low tree hold drift (9.4 and 6.9 ps)
+       only because the tree stage's repair stopped with RSZ-0064 and left
+       the credit queue links at -1 to +2 ps, while run signoff-09 drifted
+       20.8 ps at the tree and 16.3 ps at global route on the same links.
+     - high
+     - Hold drift counts only endpoints that the stage left at or above
+       the margin that it repaired them to in that run (each kept run's
+       ``stage_margins.csv``). The cause of the credit queue drift is
+       fixed (DR32) before the margins moved.
+     - ``make test-stage-drift`` (31 of 31, one case for endpoints left
+       short); run signoff-12: tree p99 4.9 ps with 499 of 500 endpoints
+       counted, global route 4.3 ps with 494
+   * - DR28
+     - Power recovery after placement slows paths that the drift check then
+       counts as drift of every earlier stage, and at the routed repair
+       downsizing stops the Vt-swap step.
+     - high
+     - No setup recovery; the setup margins stay.
+     - none needed: no step changes setup
+   * - DR29
+     - The placement setup margin costs almost no cells, and hold buffers
+       cost little power, so targets of 86.0 mW or 15,500 um2 could not be
+       reached by the planned changes.
+     - medium
+     - Targets from the hold buffers alone: at most 6,000 hold buffers and
+       15,900 um2 of standard-cell area (a goal in the sign-off
+       configuration), power no higher than 89.6 mW with a breakdown by
+       group and unit.
+     - run signoff-12: 2,469 hold buffers, 15,560.3 um2 (goals check
+       passed), 88.94 mW, split in the Physical design guide, Power by unit
+       and group
+   * - DR30
+     - A reorder after the tree breaks three things: the stitch keys gates
+       by the ICGx1 footprint that the tree stage swaps to ICGx4, the scan
+       shift check compares the netlist with the placement's chain report,
+       and a gate segment spans the gate's column copies.
+     - medium
+     - ``flow/scan_reorder.tcl`` keys flops by tap, gate copy and leaf from
+       the built tree, keeps chain ends, count and lengths, and rewrites
+       the chain report in the same step; ``scripts/scan_hold`` keys links
+       the same way.
+     - run reorder-01 (links across taps 403 to 24; scan shift check passes
+       on the reordered netlist and fails on the placement's report); scan
+       shift check of run signoff-12: pass
+   * - DR31
+     - Scan links under different leaves, gate copies or taps start with
+       less hold slack than links under one leaf, and the tree stage
+       buffered nearly every link (12,072 buffers in run signoff-11).
+     - high
+     - Chains are reordered along the built tree before its hold repair
+       (Physical design guide, Scan chains).
+     - runs reorder-01, grt-01 and signoff-12 (1,802 hold buffers at the
+       tree stage, 12,072 in run signoff-11)
+   * - DR32
+     - In run signoff-09 the scan links into
+       ``u_hfilter.u_credit_queue.entry`` lost about 22 ps of hold from the
+       tree stage to sign-off. Their flops hang under two trunk taps, and
+       the capture tap's routed branch is slower than both estimates say.
+     - high
+     - Tap links keep 12 ps more hold margin at the tree and 5 ps more at
+       global route, and the drift check judges them less that extra;
+       after the reorder 24 remain.
+     - run hold-01; ``make test-stage-drift``; run grt-01 (24 tap links at
+       +24.5 ps at the tree stage); stage-drift check of run signoff-12:
+       pass
+   * - DR33
+     - The tree stage's hold repair stopped with RSZ-0064 after one sweep,
+       because the resizer counts every visited endpoint towards
+       ``-max_passes`` (10,000) and checks it between sweeps.
+     - high
+     - Both hold repairs take ``-max_passes`` far above any sweep.
+     - run hold-01 (+21.0 ps, no RSZ-0064, on run signoff-11's tree); run
+       grt-01 (+10.0 ps); run signoff-12 (no RSZ-0064 at either stage)
+   * - DR34
+     - Placement ended at -50.9 ps in run signoff-11 on ``scan_in[6]``'s
+       unbuffered 73 fF net: the scan input buffers were made after the
+       stitch, so ``repair_design`` never listed their nets.
+     - medium
+     - The scan input buffers are made before the other ports are
+       buffered, and each chain begins at its end nearer its scan input.
+     - run place-05 (+101.0 ps, no slew misses); placement of run
+       signoff-12 (+101.0 ps)
+   * - DR35
+     - The routed repair's full reroute in run signoff-09 left 245 markers
+       of the tree builder's spacing rule that no check judged.
+     - medium
+     - Judged on the run's kept databases: every gap meets the LEF's
+       18 nm, and the markers count only against the rule's 36 nm at
+       pin-access shapes and library pins where the rule does not apply.
+       The branch stays reachable.
+     - run signoff-09's record, Markers of the full reroute
+   * - DR36
+     - The integration guide's Liberty tables were still run signoff-08's.
+     - low
+     - The guide's figures and tables are brought to run signoff-12, the
+       release 1.2 build.
+     - ``scripts/views_check/liberty_ports.py`` on run signoff-12's views
+       (``runs/signoff-12/liberty_ports.txt``); views read back at SS, TT
+       and FF in run signoff-12 (0 misses)

@@ -399,14 +399,16 @@ mode, so a positive drift means the stage was optimistic. The
 endpoints at sign-off and times each stage database again as the stage
 timed it.
 
-Each margin covers the 99th percentile (nearest rank) of that drift. It is
-the largest 99th percentile of runs signoff-04 to -09 and retimed-10
-rounded up to a whole ps, on setup 10% more for the spread from one run to
-the next, and never below the margin that the flow repaired to in those
+Each margin covers the 99th percentile (nearest rank) of that drift. A
+setup margin is the largest 99th percentile of runs signoff-04 to -09 and
+retimed-10 rounded up to a whole ps, plus 10% for the spread from one run
+to the next, and never below the margin that the flow repaired to in those
 runs, since a smaller margin changes the slack that the drift was measured
-on. Hold takes no such headroom, since every ps of hold margin at the tree
-stage takes in thousands of scan links (at 23 ps, 12,791 endpoints and
-13,521 buffers on run signoff-09's tree, against 6,787 and 8,532 at 18 ps).
+on. A hold margin is the largest 99th percentile of the runs on the
+present clock structure (signoff-09, retimed-10, signoff-11 and -12),
+rounded up, counted only on endpoints that the stage left at or above its
+margin. Hold takes no headroom, since every ps of hold margin at the tree
+stage takes in hundreds to thousands of scan links.
 The worst endpoint is not the basis. It is a single path (251.1 ps at
 placement in run signoff-06), a margin costs repair on every endpoint of
 the stage, and the routed repair mends setup and hold again on its own
@@ -436,39 +438,37 @@ already carries the derates.
 
    * - Stage
      - Side
-     - largest p99, runs -04 to -09 and retimed-10
-     - Margin of run signoff-10
+     - Basis, largest p99
      - Margin
    * - place
      - setup
-     - 120.1 ps (run -09, share in the margin)
+     - 120.1 ps (run -09, share in the margin), below the floor of runs -09 and -10
      - 130 ps
-     - 130 ps (the floor of runs -09 and -10)
    * - place
      - hold
      - 52.5 ps (run -05)
      - 53 ps
-     - 53 ps
    * - cts
      - setup
-     - 54.8 ps (run retimed-10, as in run -10)
-     - 58 ps
+     - 54.8 ps (run retimed-10), plus 10%
      - 61 ps
    * - cts
      - hold
-     - 20.8 ps (run -09)
-     - 21 ps
-     - 21 ps
+     - 9.5 ps (run -09)
+     - 10 ps, 22 ps on tap links
    * - grt
      - setup
-     - 39.9 ps (run -07)
-     - 44 ps
+     - 39.9 ps (run -07), plus 10%
      - 44 ps
    * - grt
      - hold
-     - 16.3 ps (run -09)
-     - 17 ps
-     - 17 ps
+     - 11.4 ps (run -09)
+     - 12 ps, 17 ps on tap links, 22 ps at the SRAM inputs
+
+A tap link is a scan link whose two flops hang under different trunk taps.
+Its extra margin is its worst drift in run signoff-09 less that of the
+other endpoints, and the check judges it by its drift less that extra
+(physical design guide, Hold margins).
 
 ``flow/settings.tcl`` reads the margins from
 ``scripts/stage_drift/margins.csv`` and stops when a row for place, cts or
@@ -476,11 +476,11 @@ grt is missing. The place stage repairs setup to its margin and repairs no
 hold, since its clocks are ideal, so its hold margin is judged against the
 estimate only. The tree stage repairs setup and hold to its margins. The
 global-route stage does the same and keeps 10 ps more hold at the SRAM
-inputs, set in that session as extra hold uncertainty on the macros' clock
-pins. ``make stage-drift`` fails when the 99th percentile of the run or of
-an earlier run in ``DRIFT_RUNS`` (by default runs signoff-04 to -09 and
-retimed-10) lies
-above its margin, and when a session, table or figure is missing or can't
+inputs. Both extras are set in the repairing session alone, as extra hold
+uncertainty on the capturing clock pins, from the last two columns of the
+margin table. ``make stage-drift`` fails when the 99th percentile of the run or of
+an earlier run in ``DRIFT_RUNS`` (by default runs signoff-09, retimed-10,
+signoff-11 and -12) lies above its margin, and when a session, table or figure is missing or can't
 be read. ``make stage-drift DRIFT_KEEP=runs/NAME`` keeps a run's endpoint
 table for later checks.
 
@@ -490,16 +490,14 @@ Known limits
 Runs of the committed flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run signoff-11 is the release build of the flow as it is handed on. It ran
-from a clean checkout at commit 56f870d, with the margins from runs
-signoff-04 to -09 and retimed-10, the port-path share in the placement
-estimate and the present views, and ended at SIGNOFF OPEN (mutants open,
-under a ``tool:`` row). Its own checks passed, the stage-margin check once
-run again with the check of commit 390dd2a, which times a tree-stage clock
-gate copy at placement as its original. Its routed repair found nothing to
-mend, as in runs signoff-08 and -10, so the repair's buffering and
-incremental routing have run only on a copy of run signoff-07's build (run
-eco-02) and in run signoff-09.
+Run signoff-12 is the release build of the flow as it is handed on. It ran
+from a clean checkout at commit fd8bd94, with the scan chains reordered
+along the built tree, hold repair in every sweep and hold margins of 10
+and 12 ps, and ended at SIGNOFF OPEN (mutants open, under a ``tool:``
+row). Its own checks passed, the stage-margin check on its own tables. Its
+routed repair found nothing to mend, as in runs signoff-08, -10 and -11, so
+the repair's buffering and incremental routing have run only on a copy of
+run signoff-07's build (run eco-02) and in run signoff-09.
 
 Detailed routing memory
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -557,6 +555,10 @@ in run eco-02.
      - route
      - 52 min
      - 36.3 GB
+   * - signoff-12
+     - route
+     - 55 min
+     - 35.5 GB
 
 Run signoff-01's record notes that a second routing run of flow-05 was
 stopped after its first pass, at 35 GB, for that reason.

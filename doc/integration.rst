@@ -8,20 +8,16 @@ the copy engine to the north and the texture unit to the south. This guide
 tells you what the block presents at its edges and what you must provide
 around it.
 
-The figures come from run signoff-08, a whole sign-off run started on a
-clean clone at commit 0223ba5, and from the views that this run wrote from
-its final layout with ``flow/views.tcl`` and ``flow/views_sdc.tcl``. Each
-table names its run, so that the figures can be replaced from a later run.
-The block is not signed off. Run signoff-08 gave SIGNOFF OPEN with 26 checks
-passed, among them every timing, electrical and physical check (worst slack
-+13.1 ps setup at SS and +5.5 ps hold at FF). The mutant check stayed open,
-with 25 of 30 mutants caught where sign-off asks for 85%. Three of the
-project's own checks that ``make signoff`` runs after sign-off failed in
-that run. The clock slew check, which reads every pin of the clock tree at
-each corner against 60 ps, found 117.3 ps at SS at the input of a leaf
-buffer and 64.1 ps at a register clock pin, whereas sign-off reads the
-register clock pins at TT only (57.6 ps). The RC correlation and the stage
-margins, which judge the flow's estimates rather than the block, failed too.
+The figures come from run signoff-12, the release 1.2 build, and from the
+views that this run wrote from its final layout with ``flow/views.tcl`` and
+``flow/views_sdc.tcl``. The run is a whole sign-off run started on a clean
+clone at commit fd8bd94. Each table names its run, so that the figures can
+be replaced from a later run. The block is not signed off. Run signoff-12
+gave SIGNOFF OPEN with 26 checks passed, among them every timing,
+electrical and physical check (worst slack +44.5 ps setup at SS and +8.1 ps
+hold at FF). The mutant check stayed open, with 25 of 30 mutants caught
+where sign-off asks for 85%. The project's own checks that ``make signoff``
+runs after sign-off all passed.
 
 Outline and pins
 ----------------
@@ -38,24 +34,23 @@ design guide, Floorplan).
      - Source
    * - Die
      - 406.08 x 101.52 um (41,225 um2), 4:1
-     - ``core_size`` and ``core_margin`` in ``design/mipgen/block.tcl``, abstract of run signoff-08
+     - ``core_size`` and ``core_margin`` in ``design/mipgen/block.tcl``, abstract of run signoff-12
    * - Core
      - 401.76 x 97.2 um from (2.16, 2.16)
      - ``design/mipgen/block.tcl``
    * - Obstruction
      - M1 to M9 over x 0 to 403.92 um, y 0.133 to 101.52 um
-     - abstract of run signoff-08
+     - abstract of run signoff-12
    * - Signal pins
      - 765 (109 west, 656 north), none on the south and east edges
-     - abstract of run signoff-08
+     - abstract of run signoff-12
 
 Every signal pin lies on the die edge, 0.084 um deep and 0.024 um wide, on
 M4 along the west edge and on M5 along the north edge. Pins are at least
 two tracks apart (0.096 um). ``design/mipgen/pins.tcl`` fixes the edge and
 the stretch of edge of each port group, and the pin placer chooses the
 order within it, so the positions in the last column can change from run
-to run. The abstract of run signoff-08 is byte for byte that of run
-signoff-07, so the pins did not move between the two.
+to run.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +60,7 @@ signoff-07, so the pins did not move between the two.
      - Pins
      - Layer
      - Allowed stretch
-     - Used in run signoff-08
+     - Used in run signoff-12
    * - West
      - ``ahb_*``, ``irq``, ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
      - 109
@@ -86,10 +81,10 @@ signoff-07, so the pins did not move between the two.
      - x 183.71 to 236.51 um, and the unloaded ``m_axi_rresp[0]`` at 403.84 um
 
 The clock pins are placed before the others. ``clk`` sits at mid-height of
-the core on the west edge (y = 50.748 um in run signoff-08) and ``hclk``
+the core on the west edge (y = 50.748 um in run signoff-12) and ``hclk``
 3.5 um below it (y = 47.244 um). No other pin lies within 1 um of either,
 because their root nets carry double spacing (Physical design guide,
-Pins). The nearest neighbours in run signoff-08 are 1.008 um from ``hclk``
+Pins). The nearest neighbours in run signoff-12 are 1.008 um from ``hclk``
 and 1.056 um from ``clk``.
 
 The supply pins are on M8 and M9 and are described under Power below.
@@ -141,26 +136,26 @@ the block's registers as its clock tree arcs:
 .. list-table::
    :header-rows: 1
 
-   * - Clock tree delay, run signoff-08 (ps)
+   * - Clock tree delay, run signoff-12 (ps)
      - SS
      - TT
      - FF
    * - ``clk``, early
-     - 382.6 to 422.3
-     - 299.3 to 320.2
-     - 251.8 to 263.1
+     - 421.7 to 470.1
+     - 329.9 to 350.9
+     - 276.7 to 287.6
    * - ``clk``, late
-     - 499.3 to 546.7
-     - 386.8 to 411.1
-     - 322.9 to 338.2
+     - 510.4 to 563.8
+     - 395.1 to 418.8
+     - 330.0 to 345.1
    * - ``hclk``, early
-     - 128.3 to 144.0
-     - 99.6 to 106.4
-     - 82.8 to 86.1
+     - 146.0 to 165.5
+     - 112.1 to 120.3
+     - 92.6 to 96.1
    * - ``hclk``, late
-     - 139.8 to 155.0
-     - 109.0 to 115.8
-     - 91.3 to 94.9
+     - 156.3 to 175.5
+     - 120.3 to 128.7
+     - 99.7 to 103.5
 
 The two figures of each range are the rising and the falling edge.
 
@@ -294,8 +289,8 @@ below are in the block's coordinates, with k counting from 0.
    :header-rows: 1
 
    * - Net
-     - M9 pins, abstract of run signoff-08
-     - M8 pins, abstract of run signoff-08
+     - M9 pins, abstract of run signoff-12
+     - M8 pins, abstract of run signoff-12
    * - VSS
      - 19 stripes at x = 3.36 + 21.6 k to 4.96 + 21.6 k um, y 2.151 to 99.369 um
      - 5 stripes at y = 3.36 + 21.6 k to 4.96 + 21.6 k um, x 2.16 to 403.92 um
@@ -304,7 +299,7 @@ below are in the block's coordinates, with k counting from 0.
      - 5 stripes at y = 5.96 + 21.6 k to 7.56 + 21.6 k um, x 2.16 to 403.92 um
 
 Sign-off's static analysis held every one of the 19 M9 stripes of each net
-at the ideal supply. Its worst drop in run signoff-08 lies on the west
+at the ideal supply. Its worst drop in run signoff-12 lies on the west
 macro of the fourth line buffer pair (``u_line_buffer.u_slot3_even``) on
 both rails:
 
@@ -312,7 +307,7 @@ both rails:
    :header-rows: 1
 
    * - Rail
-     - Worst drop, run signoff-08
+     - Worst drop, run signoff-12
      - Limit
      - Share of the limit used
    * - VDD
@@ -324,13 +319,13 @@ both rails:
      - 2.5%
      - 72%
 
-The analysis ran at 0.70 V with the 88.8 mW that sign-off's power check
+The analysis ran at 0.70 V with the 88.9 mW that sign-off's power check
 found at the testbench's sustained workload. The drop of the top grid adds
 to the block's, so if the specification's 2.5% is to hold from your supply
 to every cell, your grid may drop at most 0.53% (3.7 mV at 0.70 V) up to
 the block's M9 pins. Note that the Physical design guide (Power grid) sets
 the block's budget as 2.5% of 0.63 V (15.75 mV), where the same 13.8 mV
-would be 2.18%.
+would be 2.19%.
 
 Port timing
 -----------
@@ -385,7 +380,7 @@ block, the pin nearest its clock's mean arrival (``-reference_pin``).
 Sign-off picks that pin at each corner on its own, and the view SDC takes
 one pin for SS, TT and FF together. The registers on port paths must stand
 within 5% of the period (47.15 ps for ``clk``) of the mean arrival, and
-sign-off read 24.0 ps at most in run signoff-08. A budget thus assumes that
+sign-off read 14.7 ps at most in run signoff-12. A budget thus assumes that
 your registers on these ports get their clock edge together with the
 block's reference register, which sign-off found this long after the edge
 at the block's clock pin:
@@ -393,64 +388,64 @@ at the block's clock pin:
 .. list-table::
    :header-rows: 1
 
-   * - Reference clock arrival, run signoff-08
+   * - Reference clock arrival, run signoff-12
      - SS
      - TT
      - FF
    * - ``clk``
-     - 442.3 ps
-     - 344.0 ps
-     - 288.0 ps
+     - 491.0 ps
+     - 378.9 ps
+     - 314.0 ps
    * - ``hclk``
-     - 156.3 ps
-     - 118.1 ps
-     - 96.3 ps
+     - 181.5 ps
+     - 135.8 ps
+     - 109.6 ps
 
 Your clock tree must therefore deliver the edge to the block's ``clk`` and
 ``hclk`` pins earlier than to your own port registers by about these
 delays.
 
 The block's worst port slack within these budgets at sign-off, read by
-``scripts/views_check/signoff_ports.py`` from run signoff-08's timing
+``scripts/views_check/signoff_ports.py`` from run signoff-12's timing
 tables, is:
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports, run signoff-08, function mode
+   * - Ports, run signoff-12, function mode
      - Setup SS
      - Hold SS
      - Setup FF
      - Hold FF
    * - ``m_axi_*``
-     - +13.1 ps
-     - +55.4 ps
-     - +190.2 ps
-     - +16.4 ps
+     - +44.5 ps
+     - +43.5 ps
+     - +226.2 ps
+     - +13.7 ps
    * - ``ahb_*``, ``irq``
-     - +455.2 ps
-     - +59.1 ps
-     - +715.6 ps
-     - +24.6 ps
+     - +495.8 ps
+     - +42.5 ps
+     - +742.7 ps
+     - +14.8 ps
    * - ``hresetn``
-     - +442.8 ps
-     - +56.5 ps
-     - +658.5 ps
-     - +22.3 ps
+     - +426.6 ps
+     - +55.7 ps
+     - +652.9 ps
+     - +23.5 ps
    * - scan chains 0 to 6
-     - +140.9 ps
-     - +40.4 ps
-     - +262.1 ps
-     - +26.5 ps
+     - +182.9 ps
+     - +11.9 ps
+     - +281.1 ps
+     - +13.4 ps
    * - scan chain 7
-     - +803.5 ps
-     - +45.8 ps
-     - +864.2 ps
-     - +17.7 ps
+     - +804.9 ps
+     - +40.6 ps
+     - +865.3 ps
+     - +14.2 ps
    * - ``rst_n``
-     - +891.7 ps
+     - +884.2 ps
      -
-     - +916.3 ps
+     - +911.9 ps
      -
 
 The worst AXI setup path runs from ``m_axi_wready`` into the write-back
@@ -464,26 +459,21 @@ The Liberty model gives each input a setup and a hold requirement and each
 output a clock-to-output delay, all counted from the edge at the block's
 clock pin, so they contain the block's tree. A negative setup requirement
 means that the data may arrive after that edge. The model leaves out the
-port drivers, so you add your own driver and wire. The model is written
-from the function constraints read without their ``set_driving_cell``,
-because OpenSTA keeps a driving cell over a later ``set_drive 0``, and
-``write_timing_model`` would count the clock port's driver into every arc
-(up to commit 4959d0f it did: 4.3 ps more clock-to-output at FF on run
-signoff-10's layout).
-``scripts/views_check/liberty_ports.py`` reads the three models and prints
-the figures below, the worst requirement over the group's pins and both
-edges, and the clock-to-output range at 10 fF. The tables were printed from
-the views of run signoff-08 (``runs/signoff-08/liberty_ports.txt``). The
-models of run signoff-11 were written without the port drivers, and its
-figures are in ``runs/signoff-11/liberty_ports.txt``; the tables below were
-not rewritten from them::
+port drivers, so you add your own driver and wire. It is written from the
+function constraints read without their ``set_driving_cell``, because
+OpenSTA keeps a driving cell over a later ``set_drive 0`` and
+``write_timing_model`` would then count the clock port's driver into every
+arc. ``scripts/views_check/liberty_ports.py`` reads the three models and
+prints the figures below, the worst requirement over the group's pins and
+both edges, and the clock-to-output range at 10 fF. The tables were printed
+from the views of run signoff-12 (``runs/signoff-12/liberty_ports.txt``)::
 
     python3 scripts/views_check/liberty_ports.py --views build/mipgen/views --rst
 
 .. list-table::
    :header-rows: 1
 
-   * - Inputs, run signoff-08 (ps)
+   * - Inputs, run signoff-12 (ps)
      - Clock
      - Setup SS
      - Setup TT
@@ -493,134 +483,134 @@ not rewritten from them::
      - Hold FF
    * - ``m_axi_arready``
      - ``clk``
-     - -78.9
-     - -84.7
-     - -83.6
-     - 300.2
-     - 243.3
-     - 210.0
+     - -125.8
+     - -119.2
+     - -109.5
+     - 356.5
+     - 288.6
+     - 248.6
    * - ``m_axi_r*``
      - ``clk``
-     - -61.7
-     - -77.9
-     - -77.7
-     - 316.6
-     - 258.3
-     - 225.6
+     - -151.0
+     - -134.6
+     - -121.0
+     - 369.7
+     - 295.4
+     - 252.0
    * - ``m_axi_awready``
      - ``clk``
-     - -45.4
-     - -56.8
-     - -61.2
-     - 290.0
-     - 236.3
-     - 205.0
+     - -119.8
+     - -120.8
+     - -115.8
+     - 356.9
+     - 287.6
+     - 246.9
    * - ``m_axi_wready``
      - ``clk``
-     - -11.8
-     - -14.2
-     - -10.5
-     - 285.5
-     - 234.3
-     - 203.9
+     - -90.1
+     - -84.0
+     - -72.0
+     - 357.5
+     - 285.7
+     - 242.4
    * - ``m_axi_b*``
      - ``clk``
-     - -39.0
-     - -62.7
-     - -72.8
-     - 281.7
-     - 236.3
-     - 207.9
+     - -102.7
+     - -110.9
+     - -112.6
+     - 346.8
+     - 282.5
+     - 243.1
    * - ``ahb_*``
      - ``hclk``
-     - 104.0
-     - 60.4
-     - 37.9
-     - 60.6
-     - 53.2
-     - 48.4
+     - 68.5
+     - 34.9
+     - 18.5
+     - 100.3
+     - 82.8
+     - 71.0
    * - ``hresetn``
      - ``hclk``
-     - 304.8
-     - 212.3
-     - 163.2
-     - 62.4
-     - 54.7
-     - 50.9
+     - 283.2
+     - 198.2
+     - 150.8
+     - 91.5
+     - 74.7
+     - 63.9
    * - ``rst_n``
      - ``clk``
-     - -399.1
-     - -305.5
-     - -252.2
+     - -430.7
+     - -336.3
+     - -281.0
      -
      -
      -
    * - ``scan_in[0]`` to ``[6]``
      - ``clk``
-     - -173.9
-     - -121.5
-     - -91.9
-     - 331.7
-     - 257.8
-     - 217.1
+     - -253.0
+     - -183.8
+     - -146.0
+     - 400.8
+     - 305.7
+     - 250.4
    * - ``scan_in[7]``
      - ``hclk``
-     - -41.8
-     - -37.8
-     - -34.2
-     - 76.4
-     - 63.7
-     - 56.9
+     - -69.1
+     - -57.4
+     - -48.8
+     - 100.0
+     - 82.2
+     - 70.5
 
 .. list-table::
    :header-rows: 1
 
-   * - Outputs, run signoff-08, clock to output at 10 fF (ps)
+   * - Outputs, run signoff-12, clock to output at 10 fF (ps)
      - SS
      - TT
      - FF
    * - ``m_axi_ar*``
-     - 523.6 to 773.7
-     - 400.1 to 587.2
-     - 328.0 to 482.2
+     - 573.2 to 740.1
+     - 440.6 to 576.9
+     - 362.1 to 483.8
    * - ``m_axi_rready``
-     - 778.1 to 785.0
-     - 590.5 to 597.2
-     - 486.5 to 492.4
+     - 730.0 to 744.0
+     - 570.1 to 580.1
+     - 479.2 to 487.3
    * - ``m_axi_aw*``
-     - 564.2 to 777.4
-     - 429.8 to 588.4
-     - 352.9 to 482.1
+     - 594.7 to 738.2
+     - 453.9 to 574.3
+     - 371.5 to 481.1
    * - ``m_axi_w*``
-     - 561.2 to 763.1
-     - 428.2 to 576.7
-     - 351.6 to 471.8
+     - 578.5 to 735.3
+     - 440.7 to 574.0
+     - 360.6 to 482.4
    * - ``m_axi_bready``
-     - 768.9 to 783.4
-     - 581.4 to 593.6
-     - 476.6 to 486.5
+     - 723.3 to 743.8
+     - 565.2 to 579.8
+     - 474.7 to 486.5
    * - ``ahb_*``
-     - 494.0 to 688.9
-     - 351.8 to 498.7
-     - 272.5 to 393.8
+     - 514.9 to 667.7
+     - 373.4 to 482.1
+     - 292.2 to 377.3
    * - ``irq``
-     - 311.4 to 312.9
-     - 226.9 to 231.9
-     - 178.2 to 184.5
+     - 329.2 to 332.7
+     - 239.6 to 245.3
+     - 187.9 to 194.3
    * - ``scan_out[0]`` to ``[6]``
-     - 605.9 to 733.5
-     - 466.9 to 569.3
-     - 385.2 to 474.2
+     - 596.3 to 733.2
+     - 454.6 to 562.5
+     - 372.3 to 470.6
    * - ``scan_out[7]``
-     - 330.1 to 338.3
-     - 243.1 to 244.2
-     - 190.5 to 191.8
+     - 342.6 to 351.5
+     - 251.7 to 253.4
+     - 197.7 to 198.3
 
 The model holds function mode only. 25 signal pins have no arc in it, as
 listed under the AXI4 and AHB-Lite ports above: the 18 tied AXI outputs,
 which show up as unconstrained endpoints at the top, the five unconnected
 inputs, and ``scan_en`` and ``scan_mode``, which are held at 0. The model
-carries no leakage, and its area (21,479.3 um2 in run signoff-08) is not
+carries no leakage, and its area (21,067.2 um2 in run signoff-12) is not
 the area of the outline.
 
 ``VDD`` and ``VSS`` are ``pg_pin`` groups of the model, ``primary_power``
@@ -631,14 +621,12 @@ output a ``max_capacitance`` of its own capacitance and 10 fF. These are
 the drive and load that the block was timed with, so your timing must
 report no slew or capacitance violation at the block's pins. The ranges at
 each corner are given in the Physical design guide (Hand-off views).
-Models without these groups, such as those that run signoff-08 itself
-wrote, list ``VDD`` and ``VSS`` as signal inputs.
 
 You must not take margin from the model's port slack. Read at the top with
-ideal clocks, the views of run signoff-08 give more slack than sign-off on
-the same budgets (``m_axi_*`` setup +142.9 ps at SS against +13.1 ps). With
+ideal clocks, the views of run signoff-12 give more slack than sign-off on
+the same budgets (``m_axi_*`` setup +182.0 ps at SS against +44.5 ps). With
 propagated clocks and no clock tree at the top, the AXI outputs miss setup
-by up to 324.2 ps and the AXI inputs miss hold by up to 327.2 ps at SS,
+by up to 283.5 ps and the AXI inputs miss hold by up to 378.9 ps at SS,
 because the model's arcs then keep the whole tree. Restate the budgets of
 the table above on your own ports, and balance your clock tree against the
 block's as described under Budgets.
@@ -656,7 +644,7 @@ What you provide around the block
      - every input, ``clk`` and ``hclk`` among them, driven by a ``BUFx4_ASAP7_75t_L`` or a stronger cell close to the pin
      - ``set_driving_cell`` on every input in the block's constraints
    * - Input load
-     - up to 15.2 fF on ``ahb_hwdata``, 10.2 fF on ``m_axi_rdata``, 10.1 fF on ``scan_en`` and 2.5 fF on each clock pin (SS model, run signoff-08)
+     - up to 11.7 fF on ``ahb_hwdata``, 10.5 fF on ``m_axi_rdata``, 6.9 fF on ``scan_in``, 6.5 fF on ``hresetn`` and 2.5 fF on ``scan_en`` and on each clock pin (SS model, run signoff-12)
      - Liberty model
    * - Output load
      - at most 10 fF of wire and receiver pins on every output, which is about 50 to 60 um of M4 or M5 wire and one receiver of about 1 fF (Physical design guide, Layer RC fit)
@@ -666,7 +654,7 @@ What you provide around the block
      - sign-off's IR analysis with ideal supplies on all 19 M9 stripes of each net
    * - Routing keep-out
      - no routing over the outline on any layer. The abstract leaves the strip from x 403.92 um to the east edge and the lowest 0.133 um along the south edge unobstructed, so block them at the top too.
-     - abstract of run signoff-08
+     - abstract of run signoff-12
    * - Clock pins
      - the ``clk`` and ``hclk`` nets routed to the pins with double spacing, and the 1 um on each side of each pin that the block keeps free of other pins left free of your wires
      - the block's pin keep-out (Physical design guide, Pins)
@@ -719,19 +707,19 @@ The view SDCs are resolved by ``write_sdc``, so they source no file and use
 no procedure of the sign-off tools, and every library cell is named without
 its library. Their port delays count from a register clock pin
 (``-reference_pin``) that only the netlist view contains, so they do not
-apply to the abstract and the Liberty model. In run signoff-08 the
+apply to the abstract and the Liberty model. In run signoff-12 the
 function-mode SDC sets 1,340 ``clk`` port delays against
-``u_encode.u_skid_buffer.skid_data[11]_reg/CLK`` and 180 ``hclk`` port
-delays against ``u_cdc.launch_descriptor[5]_reg/CLK``. The shift-mode SDC
-uses the same ``hclk`` pin, and for ``clk`` the ungated register
-``u_cdc.finish_code[1]_reg``. The pin is chosen among the registers that the
-clock reaches, and with ``scan_en`` at 1 OpenSTA passes no clock edge
-through the clock gates (Physical design guide, Checks). The SDCs' extra
-derate of the SRAM macros names their library cells, which only the
-netlist view instantiates.
+``u_vfilter.u_credit_queue.entry[561]_reg/CLK`` and 180 ``hclk`` port
+delays against ``u_cdc.u_busy_sync.q_reg/CLK``. The shift-mode SDC uses the
+same ``hclk`` pin, and for ``clk`` the ungated register
+``u_cdc.u_launch_request_sync.q_reg``. The pin is chosen among the
+registers that the clock reaches, and with ``scan_en`` at 1 OpenSTA passes
+no clock edge through the clock gates (Physical design guide, Checks). The
+SDCs' extra derate of the SRAM macros names their library cells, which only
+the netlist view instantiates.
 
 The SRAM macros' cells in the GDS are empty, because the kit has no layout
-for them, only their abstracts. In run signoff-08's ``mipgen.gds`` the cells
+for them, only their abstracts. In run signoff-12's ``mipgen.gds`` the cells
 ``fakeram7_128x64`` and ``fakeram_256x64`` hold no shapes, so a chip layout
 that takes in ``mipgen.gds`` has nothing inside the twelve macros.
 
@@ -750,7 +738,7 @@ gives its checks and limits.
 .. list-table::
    :header-rows: 1
 
-   * - Item, views of run signoff-08's final layout
+   * - Item, views of run signoff-12
      - SS
      - TT
      - FF
@@ -783,16 +771,12 @@ gives its checks and limits.
      - 18, all tied outputs
      - 18, all tied outputs
    * - Worst ``m_axi_*`` slack, ideal clocks, setup and hold
-     - +142.9 ps, +133.3 ps
-     - +228.9 ps, +93.0 ps
-     - +273.0 ps, +68.5 ps
+     - +182.0 ps, +135.6 ps
+     - +268.0 ps, +94.3 ps
+     - +307.5 ps, +72.4 ps
 
-These figures come from ``make views-check`` on the views that ``make
-views`` wrote at commit fa03965 from a copy of run signoff-08's final
-database. Their outline, pin and slack figures are those of the check that
-run signoff-08's ``make signoff`` ran on its own views
-(``runs/signoff-08/views_check.txt``), which had no supply pins or limits
-and fail the present check.
+These figures come from the check that run signoff-12's ``make signoff``
+ran on the views it had just written (``runs/signoff-12/views_check.txt``).
 
 Scan and test modes
 -------------------
@@ -822,10 +806,11 @@ top only flat, with the netlist view, the SPEF and the shift-mode SDC.
 ``scan_en`` selects the scan input of every flop and holds every clock gate
 open. ``scan_mode`` holds the core reset synchronizer inactive, so the core
 stays out of reset whatever ``rst_n`` does. The flow stitches eight chains
-after global placement (``flow/scan_stitch.tcl``). Chains 0 to 6 share the
-``clk`` flops in counts that differ by at most two, ordered by clock gate
-from west to east, and
-chain 7 holds the ``hclk`` flops. No chain mixes clocks. The two flops of
+after global placement (``flow/scan_stitch.tcl``) and reorders the flops
+within each chain along the clock tree once the tree is built
+(``flow/scan_reorder.tcl``). Chains 0 to 6 share the ``clk`` flops in
+counts that differ by at most two, taken by clock gate from west to east,
+and chain 7 holds the ``hclk`` flops. No chain mixes clocks. The two flops of
 the core reset synchronizer are the only flops outside the chains.
 
 .. list-table::
@@ -835,7 +820,7 @@ the core reset synchronizer are the only flops outside the chains.
      - Input
      - Output
      - Clock
-     - Flops, run signoff-08
+     - Flops, run signoff-12
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
@@ -880,6 +865,6 @@ the core reset synchronizer are the only flops outside the chains.
 The scan flops have only an inverted output, so every flop inverts the bit
 that it passes on. A bit leaves a chain of odd length inverted. The flow
 lists every chain of a run in order in
-``build/mipgen/reports/scan_chains.rpt``. In run signoff-08 the scan shift
+``build/mipgen/reports/scan_chains.rpt``. In run signoff-12 the scan shift
 simulation shifted a pattern through all eight chains of the final netlist
 at once with no wrong or unknown bit.

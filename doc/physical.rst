@@ -532,9 +532,9 @@ flow's eight.
      - 32.5
      - 28.1
 
-Most of the remaining buffers sit on links under one leaf. Their slack of 11
-to 21 ps lies below the tree stage's hold margin, so the order alone can't
-take them off.
+Most of those buffers sit on links under one leaf, whose slack of 11 to
+21 ps lay below that hold margin. At the present margin of 10 ps the tree
+stage of run signoff-12 inserted 1,802 hold buffers, and global route 667.
 
 Timing budgets
 --------------
@@ -1219,8 +1219,8 @@ Hold margins
 ~~~~~~~~~~~~
 
 The hold margins of the tree and global-route stages come from runs
-signoff-09, retimed-10 (run signoff-10's stage databases) and signoff-11,
-which are the runs on the present clock structure: the clock entry
+signoff-09, retimed-10 (run signoff-10's stage databases), signoff-11 and
+signoff-12, which are the runs on the present clock structure: the clock entry
 buffers, the trunk with its taps, and a copy of each clock gate in every
 trunk column. Runs signoff-04 to -08 had no taps or gate copies, so their
 scan links hung under other branches and their drift does not describe the
@@ -1248,24 +1248,29 @@ links (run reorder-01), and each keeps 12 ps more at the tree stage and
      - p99, signoff-09
      - p99, retimed-10
      - p99, signoff-11
+     - p99, signoff-12
      - Margin
    * - cts hold
      - 9.5 ps (335 counted, 165 short)
      - 5.6 ps (129, 371)
      - 9.1 ps (127, 373)
+     - 4.9 ps (499, 1)
      - 10 ps
    * - grt hold
      - 11.4 ps (499, 1)
      - 9.5 ps (481, 19)
      - 6.2 ps (485, 15)
+     - 4.3 ps (494, 6)
      - 12 ps
 
 Each margin is the largest of these rounded up to a whole ps, as for
-setup but without the 10%. The margins before this change were 21 and
+setup but without the 10%. Runs signoff-09 to -11 were built at 21 and
 17 ps, which a scan link under one leaf (about 18 ps of hold at FF with no
-buffer) could not meet, so the tree stage buffered nearly every link. The
-figures are from ``scripts/stage_drift/stage_drift.py`` on the kept tables
-of the three runs.
+buffer) could not meet, so the tree stage buffered nearly every link. Run
+signoff-12 was built at 10 and 12 ps, and its stages left only 1 and 6 of
+the judged hold endpoints short of the margin, where the earlier runs left
+up to 373. The figures are from ``scripts/stage_drift/stage_drift.py`` on
+the kept tables of the four runs.
 
 Port-path share at placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1434,16 +1439,12 @@ again with the share in the placement estimate (run retimed-10), its
 placement setup drift is 85.9 ps, and that table and run signoff-10's tree
 drift set the present margins.
 
-Run signoff-11, the first built with the share in the placement estimate,
-stayed within every margin: setup 87.1, 38.4 and 17.8 ps and hold 32.9, 6.9
-and 11.0 ps at place, cts and grt against 130, 61 and 44 ps and 53, 21 and
-17 ps. Its sign-off setup slack rose from +19.4 to +40.8 ps, and the
-write-back registers behind ``m_axi_wready`` read 43.8 ps and more where
-run signoff-10's worst of them read 25.0 ps. One judged endpoint, the
-enable of a clock gate copy that the tree stage makes
-(``u_fetch.u_clock_gate.u_icg_column6/ENA``), had no placement endpoint,
-and the check now times such a pin at the gate it was copied from; it
-drifted 136.4 ps, a gating check against an ideal clock, beyond the
+Run signoff-12, built at the present margins, stayed within every one:
+setup 78.9, 47.9 and 15.1 ps and hold 29.7, 4.9 and 4.3 ps at place, cts
+and grt. One judged endpoint, the enable of a clock gate copy that the tree
+stage makes (``u_fetch.u_clock_gate.u_icg_column6/ENA``), has no placement
+endpoint. The check times such a pin at the gate it was copied from, and it
+drifted 187.6 ps, a gating check against an ideal clock, beyond the
 percentile.
 
 The margins have changed with the runs:
@@ -1475,10 +1476,10 @@ The margins have changed with the runs:
      - 130, 61 and 44 ps, the port-path share in the placement estimate
      - 53, 21 and 17 ps (27 ps at the SRAM inputs)
      - p99 endpoint drift of signoff-04 to -09 and retimed-10, plus 10% on setup, never below the margin repaired to
-   * - in force, release 1.2
+   * - signoff-12, from commit 98c61af
      - 130, 61 and 44 ps
      - 53, 10 and 12 ps (22 and 17 ps on tap links, 22 ps at the SRAM inputs)
-     - setup as before; hold from the p99 drift of signoff-09, retimed-10 and signoff-11, counted on endpoints left at their margin, tap links and SRAM inputs less their extra
+     - setup as before; hold from the p99 drift of signoff-09, retimed-10 and signoff-11, counted on endpoints left at their margin, tap links and SRAM inputs less their extra; covers signoff-12
 
 Worst slack against worst slack hides the endpoints that drift further. In
 run signoff-05 the outputs ``m_axi_wvalid`` and ``m_axi_rready``, on paths
@@ -1699,6 +1700,8 @@ that can't run:
      - the stage margins above against the 99th percentile of endpoint drift from each stage to sign-off
    * - ``views-check``
      - the hand-off views read into a top of their own at each corner: outline, pin edges, arcs, both SDCs and the port slack on the block's budgets
+   * - ``power-breakdown``
+     - splits sign-off's power at the workload by unit and group, within 1% of its total
 
 Each has a test target (``test-scan-shift``, ``test-reset-xsim``,
 ``test-clock-slew``, ``test-rc-correlation``, ``test-stage-drift``,
@@ -1706,43 +1709,212 @@ Each has a test target (``test-scan-shift``, ``test-reset-xsim``,
 inputs. With ``SIGNOFF_RECORD=1``, the sign-off run writes its figures to
 ``runs/signoff.csv``.
 
-Run signoff-08, the release build, is ``SIGNOFF_RECORD=1 make signoff`` on
-a clean clone at commit 0223ba5. The clone was moved on to commit 70a6ee1
-during detailed routing. No stage reads a file that changed between the
-two, but the rc-correlation check ran with the split extraction of 70a6ee1
-(see Wire RC and extraction). Sign-off gave SIGNOFF OPEN: 26 checks
-passed, and the mutants check stayed open with 25 of 30 mutants caught
-(83.3%, where 85% is needed) and 18 of 20 control mutants. The floorplan,
-scan-shift, reset-xsim and views-check targets passed. The clock-slew,
-rc-correlation and stage-drift targets failed, as described in Clock plan,
-Wire RC and extraction and Stage margins.
+Run signoff-12, the release 1.2 build, is ``SIGNOFF_RECORD=1 make signoff``
+on a clean clone at commit fd8bd94 (its run record). Sign-off gave SIGNOFF
+OPEN: 26 checks passed, and the mutants check stayed open with 25 of 30
+mutants caught (83.3%, where 85% is needed) and 18 of 20 control mutants.
+Every one of the project's own checks passed.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run signoff-08
+     - Run signoff-11, release 1.1
+     - Run signoff-12, release 1.2
    * - Setup slack, SS
-     - +13.1 ps
+     - +40.8 ps
+     - +44.5 ps
    * - Hold slack, FF
-     - +5.5 ps
+     - +5.2 ps
+     - +8.1 ps
    * - Clock slew at register clock pins, TT
-     - 57.6 ps
+     - 35.2 ps
+     - 34.2 ps
    * - Port skew
-     - 24.0 ps (``clk``, SS)
+     - 16.4 ps (``clk``, SS)
+     - 14.7 ps (``clk``, SS)
    * - Slew at every pin
-     - 271 ps (SS)
+     - 276 ps (SS)
+     - 283 ps (SS)
    * - Static IR drop
      - 1.97%
+     - 1.97%
    * - Power at the workload
-     - 88.8 mW (TT)
+     - 89.59 mW (TT)
+     - 88.94 mW (TT)
    * - Cells, routed (fill and taps aside)
-     - 120,146
-   * - Cell area
-     - 15,976 um2 (55.8% with the macros and taps)
+     - 124,773
+     - 114,128
+   * - Standard-cell area
+     - 16,344.5 um2
+     - 15,560.3 um2
    * - Hold buffers, tree and global-route stages
-     - 8,472 and 501
+     - 12,072 and 1,115
+     - 1,802 and 667
    * - Global-route overflow and detailed-route markers
      - none
+     - none
    * - Detailed routing on 8 threads
-     - 52.5 minutes, 36.3 GB peak
+     - not recorded
+     - 55 minutes, 35.5 GB peak
+
+Power by unit and group
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-breakdown`` splits sign-off's power at the workload (TT, mode
+``func``) over the top-level units and the cells that the flow added
+(``scripts/power_breakdown``). The tables compare run signoff-11, before
+the hold buffering was cut, with run signoff-12. Each split lies 0.06%
+below sign-off's figure, because 1,792 pins on the macros' read data nets
+take no activity from the workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (sign-off's figures)
+     - Run signoff-11 (mW)
+     - Run signoff-12 (mW)
+     - Change (mW)
+   * - Clock network
+     - 10.580
+     - 10.524
+     - -0.056
+   * - Registers
+     - 16.504
+     - 16.547
+     - +0.043
+   * - Combinational
+     - 11.471
+     - 10.828
+     - -0.643
+   * - Macros
+     - 51.036
+     - 51.037
+     - +0.001
+   * - Total
+     - 89.591
+     - 88.936
+     - -0.655
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row of the split
+     - Cells, signoff-11
+     - Cells, signoff-12
+     - Signoff-11 (mW)
+     - Signoff-12 (mW)
+     - Change (mW)
+   * - ``u_line_buffer``
+     - 5,832
+     - 5,832
+     - 40.734
+     - 40.765
+     - +0.031
+   * - ``u_tail_buffer``
+     - 2,714
+     - 2,715
+     - 12.645
+     - 12.648
+     - +0.003
+   * - clock tree
+     - 1,485
+     - 1,500
+     - 10.379
+     - 10.304
+     - -0.075
+   * - ``u_hfilter``
+     - 30,271
+     - 30,270
+     - 7.760
+     - 7.767
+     - +0.007
+   * - ``u_vfilter``
+     - 30,316
+     - 30,316
+     - 4.217
+     - 4.199
+     - -0.018
+   * - ``u_write_back``
+     - 10,721
+     - 10,722
+     - 3.076
+     - 3.082
+     - +0.006
+   * - ``u_fetch``
+     - 8,419
+     - 8,419
+     - 3.046
+     - 3.079
+     - +0.033
+   * - repair buffers
+     - 4,504
+     - 4,556
+     - 2.964
+     - 2.875
+     - -0.089
+   * - ``u_axi_read``
+     - 4,558
+     - 4,558
+     - 1.638
+     - 1.636
+     - -0.002
+   * - ``u_encode``
+     - 5,637
+     - 5,634
+     - 1.031
+     - 1.032
+     - +0.001
+   * - ``u_sequencer``
+     - 4,481
+     - 4,489
+     - 0.960
+     - 0.985
+     - +0.025
+   * - hold buffers
+     - 13,187
+     - 2,469
+     - 0.707
+     - 0.117
+     - -0.590
+   * - port buffers
+     - 758
+     - 758
+     - 0.143
+     - 0.158
+     - +0.015
+   * - ``u_cdc``
+     - 620
+     - 620
+     - 0.108
+     - 0.108
+     - 0.000
+   * - ``u_ahb_regs``
+     - 738
+     - 738
+     - 0.098
+     - 0.098
+     - 0.000
+   * - top-level logic
+     - 536
+     - 536
+     - 0.029
+     - 0.028
+     - -0.001
+   * - ``u_reset_sync``
+     - 8
+     - 8
+     - 0.003
+     - 0.003
+     - 0.000
+   * - Total of the split
+     - 124,785
+     - 114,140
+     - 89.539
+     - 88.882
+     - -0.657
+
+The hold buffers account for 0.59 mW of the 0.66 mW saved. Each is a
+small delay cell on a scan input branch and takes about 0.05 uW in both
+runs, so cutting 10,700 of them moved the total by less than 1%. The macros, with 28 mW of stated power in their 51 mW, and the
+clock tree dominate, and neither changed.
