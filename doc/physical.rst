@@ -1705,8 +1705,8 @@ that can't run:
 
 Each has a test target (``test-scan-shift``, ``test-reset-xsim``,
 ``test-clock-slew``, ``test-rc-correlation``, ``test-stage-drift``,
-``test-views-check``) that passes only if the check fails on damaged
-inputs. With ``SIGNOFF_RECORD=1``, the sign-off run writes its figures to
+``test-views-check``, ``test-power-breakdown``) that passes only if the
+check fails on damaged inputs. With ``SIGNOFF_RECORD=1``, the sign-off run writes its figures to
 ``runs/signoff.csv``.
 
 Run signoff-12, the release 1.2 build, is ``SIGNOFF_RECORD=1 make signoff``
