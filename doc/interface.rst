@@ -298,7 +298,7 @@ Requests that meet
    * - R or B beats that arrive while ``rst_n`` is asserted
      - not accepted (READY is 0); ``rst_n`` must be asserted with the interconnect's reset of the port
    * - an error response in mid-burst
-     - the burst is still taken to its end, outstanding bursts are finished (writes with zero strobes), then the job completes. A new write burst can still appear on AW up to the second ``clk`` edge after the error response, and a new read burst on AR only up to the edge of the error response itself. Requests already held in the AR and AW port registers and skid buffers (up to three reads and one write) still leave the block, and W beats already held in the W output register and skid buffer (up to three) keep their strobes.
+     - the burst is still taken to its end, outstanding bursts are finished, then the job completes. A new write burst can still appear on AW up to the second ``clk`` edge after the error response, and a new read burst on AR only up to the edge of the error response itself. Requests already held in the AR and AW port registers and skid buffers (up to three reads and one write) still leave the block. W beats made up to the second ``clk`` edge after the error response keep their strobes, and every later beat has zero strobes. Up to three of them can still wait in the W output register and skid buffer at that edge.
 
 Resets
 ------

@@ -406,7 +406,8 @@ The descriptor is checked in the core at the start of a job. A rejected job
 writes nothing and completes at once with its error code. An AXI SLVERR or
 DECERR response stops the job with an error code. Stopping drains the port:
 every VALID stays high until its handshake, accepted write bursts are
-finished with zero strobes, and the job completes only when every
+finished, with zero strobes in every beat made after the second ``clk``
+edge after the response, and the job completes only when every
 outstanding read and write has been answered. Error codes, reset behaviour
 and register access are given in the interface specification.
 
