@@ -104,9 +104,9 @@ Icarus Verilog and KLayout, the ASAP7 platform in `$FLOW_HOME`, and Python 3.
 | `make model` | the Murphi models of the row scoreboard and the tail overwrite (needs Debian's `rumur`; not run in CI) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 
-The test command that CI runs is `make ci`. With the coverage check, `.ci/run`
-took 1,329 s (22 min) with an empty HOME on commit 39957fa, past the 20-minute
-aim for the landing checks.
+The test command that CI runs is `make ci`. The function checks run beside the
+flow through placement, and `.ci/run` took 1,146 s (19 min) with an empty HOME
+on commit a3de2b6, within the 20-minute aim for the landing checks.
 
 ## Documents
 
