@@ -131,7 +131,8 @@ with its figure, cause and attempts. In short:
   design can reload at the same edge, so no rule at the pins tells the two
   apart (run mutant-16). Sign-off's set-aside rule covers 16 and 23, but
   its analysis stops under a CPU limit of 26 s at patience 3 and 8, and
-  again with signoff 1.6d in runs signoff-09 to -12, so the pending row's
+  again with signoff 1.6d in runs signoff-09 to -12 and on commit 30f3a17
+  (`--only mutants`), so the pending row's
   reason starts with `tool:`.
 - Sign-off's rtl check passed on runs signoff-11 and -12 and failed on run
   signoff-10's build. Its pairing of the clock gate copies that clock SRAMs
