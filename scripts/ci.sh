@@ -26,7 +26,8 @@ step() {
 # near its 20-minute aim. Their log is shown when they end.
 mkdir -p build/ci
 function_log=build/ci/function.log
-echo "ci: sign-off of lock, design, bench, mutants and coverage started, log in $function_log"
+function_step="sign-off of lock, design, bench, mutants and coverage"
+echo "ci: $function_step started, log in $function_log"
 signoff run $config --only lock,design,bench,mutants,coverage --out build/signoff/ci-function \
   > $function_log 2>&1 &
 function_pid=$!
@@ -43,6 +44,6 @@ step "stage drift check on made-up runs" make test-stage-drift
 function_status=0
 wait $function_pid || function_status=$?
 cat $function_log
-step "sign-off of lock, design, bench, mutants and coverage" test $function_status -eq 0
+step "$function_step" test $function_status -eq 0
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
