@@ -34,8 +34,8 @@ Figures come from run signoff-12: `SIGNOFF_RECORD=1 make signoff` on a
 clean clone with an empty build folder at commit fd8bd94 (22:07 on
 2026-12-29 to 01:03, one pass; `runs/signoff-12.rst`). The RTL is that of
 the freeze (commit 30d146a). The later commits change documents, run
-records, `signoff/pending` and `DRIFT_RUNS`, which no stage of the run
-reads. The release run and the stage-drift check with the present
+records, `signoff/pending`, `DRIFT_RUNS` and the CI script, which no stage
+of the run reads. The release run and the stage-drift check with the present
 `DRIFT_RUNS` ran on the same build at commit c59648a. The last column
 gives release 1.1 (run signoff-11, commit 56f870d).
 
